@@ -1,0 +1,83 @@
+module srt_merge #(
+  parameter int         LEVEL = 1,
+  parameter logic [2:0] GROUP = 3'd0
+) (
+  input  logic         clock,
+  input  logic         reset_n,
+  input  logic [319:0] a_data,
+  input  logic         a_valid,
+  input  logic [319:0] b_data,
+  input  logic         b_valid,
+  output logic [319:0] merged_data,
+  output logic         merged_valid
+);
+
+  logic [39:0] a_entry [8];
+  logic [39:0] b_entry [8];
+  logic [7:0]  a_beats [8];
+  logic [39:0] slot [8];
+
+  for (genvar position = 0; position < 8; position++) begin : g_entry
+    assign a_entry[position] = a_data[40*position +: 40];
+    assign b_entry[position] = b_data[40*position +: 40];
+  end
+
+  // a_beats[i][j] for i + j <= 7, a wins ties
+  for (genvar i = 0; i < 8; i++) begin : g_row
+    for (genvar j = 0; j < 8; j++) begin : g_column
+      if (i + j <= 7) begin : g_compare
+        assign a_beats[i][j] = a_entry[i][11:0] >= b_entry[j][11:0];
+      end else begin : g_unused
+        assign a_beats[i][j] = 1'b0;
+      end
+    end
+  end
+
+  // slot k takes a_i when exactly k - i entries of b are ahead of it, and b_j likewise
+  for (genvar k = 0; k < 8; k++) begin : g_slot
+    logic [k:0] take_a;
+    logic [k:0] take_b;
+
+    for (genvar i = 0; i <= k; i++) begin : g_candidate
+      if (i == k) begin : g_first
+        assign take_a[i] = a_beats[i][0];
+        assign take_b[i] = ~a_beats[0][i];
+      end else begin : g_later
+        assign take_a[i] = a_beats[i][k-i] & ~a_beats[i][k-i-1];
+        assign take_b[i] = ~a_beats[k-i][i] & a_beats[k-i-1][i];
+      end
+    end
+
+    always_comb begin
+      slot[k] = '0;
+      for (int i = 0; i <= k; i++) begin
+        slot[k] = slot[k] | ({40{take_a[i]}} & a_entry[i]);
+        slot[k] = slot[k] | ({40{take_b[i]}} & b_entry[i]);
+      end
+    end
+  end
+
+  // region bits above this level name the output group, so only the lower ones are stored
+  for (genvar k = 0; k < 8; k++) begin : g_output
+    logic [36+LEVEL:0] stored_entry;
+
+    always_ff @(posedge clock) begin
+      stored_entry <= slot[k][36+LEVEL:0];
+    end
+
+    if (LEVEL < 3) begin : g_group
+      assign merged_data[40*k +: 40] = {GROUP[2-LEVEL:0] & {(3-LEVEL){merged_valid}}, stored_entry};
+    end else begin : g_full
+      assign merged_data[40*k +: 40] = stored_entry;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      merged_valid <= 1'b0;
+    end else begin
+      merged_valid <= a_valid | b_valid;
+    end
+  end
+
+endmodule
