@@ -1,0 +1,114 @@
+Verification
+============
+
+Greywacke-SRT is verified at both levels by self-checking testbenches written from the ports and
+registers specification, against a reference model that was written before the RTL. Each bench compares
+the outputs with its expectation in every cycle, ``out_valid`` or ``res_valid`` and the whole data bus
+included, so the zeros that the buses must carry while their valid is low are checked as well as the
+results. A run passes only when its last line is ``BENCH PASS`` and no mismatch was printed. A run that
+fails stays in the set and is reported as a miss.
+
+
+Reference model
+---------------
+
+``model/srt_model.py`` holds the object order, the tile sort, the merge unit, the merge tree, the filter
+and the framing rule, and a cycle model of the tile at its ports. Its self-check compares the tile sort
+with a plain sort, the merge tree with one global sort of all eight regions, and the framing rule with an
+independent event parser, over random events at every legal N. The directed case files in
+``tests/cases`` are written by ``tests/cases/gen_tile_cases.py`` from the model, and a check regenerates
+them and compares.
+
+
+Tile bench
+----------
+
+``tb/srt_tile_tb.sv`` drives ``srt_tile`` at N = 32 and predicts every output cycle from its scoreboard.
+
+===========  ====================================================================================
+run          what it checks
+===========  ====================================================================================
+workload     every object valid, events back to back, momenta drawn so that most pairs nearly tie,
+             with the cycles per event and the latency measured and the activity kept for power
+ties         case file of ties, then events with groups of equal momenta and repeated maximum
+             values, with random idle beats
+pairs        every one of the 496 comparators decides a visible order, with pairs tied or one LSB
+             apart at ranks 0/1, 2/3, 4/5 and 7/8
+ranks        every object at every rank, with neighbours tied or one LSB apart
+random       random events, idles, broken events, stray beats and resets (two seeds)
+gaps         events with idle cycles between beats, near ties among them
+framing      case file of framing cases, then interrupted events, beats with no open event and
+             extra beats after a full event
+reset        resets of the minimum and longer lengths at every offset around an event, events that
+             start in the first cycle after reset, resets at random
+===========  ====================================================================================
+
+The reset run is also started from random register contents in the four-state simulator, with three
+seeds, and no output may be unknown after the reset. ``tb/srt_tile_sizes_tb.sv`` builds the tile at
+N = 16, 24 and 32 and runs events back to back, which checks the held object copies.
+
+
+Top bench
+---------
+
+``tb/srt_top_tb.sv`` drives ``srt_top`` with both clocks running and models the filters, the tiles, the
+merge tree, the register block and the two crossings. Where the specification allows either of two
+outcomes, for a configuration write inside the crossing window or a STATUS read near a change, the bench
+accepts exactly those two. For aligned events it also checks the merge tree's result against one global
+sort.
+
+===========  ====================================================================================
+run          what it checks
+===========  ====================================================================================
+workload     aligned events back to back in all regions with near ties, with the cycles per event
+             and the latency measured and the activity kept for power
+regions07    the two highest objects in regions 0 and 7, and ties across regions
+align        misaligned streams, the partial results and ``ALIGN_ERR``
+config       configuration changes between back-to-back events, written in each core cycle of the
+             crossing, with objects at the threshold in beat 0 and in later beats
+framing      the framing rule in every region and ``FRAME_ERR``
+apb          the register map, reads and writes at every address, ``apb_pslverr``, ``ID``, and each
+             region filtered by its own registers
+reset_core   a core reset alone in mid-traffic at several offsets, with APB accesses during it
+reset_apb    an APB reset alone, released in each core cycle of an APB cycle, with an access held
+             through it and a framing error crossing near the release
+reset_both   both resets together at their minimum lengths, at several offsets
+status       a STATUS clear against a continuing error, clears and resets of one side
+random       a random mix of all of the above
+===========  ====================================================================================
+
+
+Sign-off and coverage
+---------------------
+
+Sign-off runs both benches on the RTL and on the netlists. It also injects mutants, 30 over all modules
+and 20 more in control logic, and requires 85% and 70% of them to be caught, and it measures toggle
+coverage, which must reach 85% from RTL freeze on. A surviving mutant is answered with a better test.
+The stimulus follows the methods of *Functional testing of LSI/VLSI based systems with measure of fault
+coverage* and *HDL mutation based simulation data generation by propagation guided search*, so that a
+wrong tie-break or a near-tie error reaches the outputs. The workload runs give the two figures that
+the limits hold, cycles per event (at most 4.0) and tile latency (at most 6 cycles).
+
+
+The project's own checks
+------------------------
+
+These cover what sign-off does not measure. A check that cannot run fails.
+
+=====================================  ============================================  ==========
+check                                  what it holds                                 state
+=====================================  ============================================  ==========
+floorplan check                        utilization, keep-outs, pin sides and order,  in CI
+                                       tile orientations, scan chains, routing
+                                       layers of the placed design and the flow
+cell count                             cells and SLVT share (at most 25%) per level  in the
+                                                                                     flow
+four-state reset run                   no control output unknown after reset, from   tile done,
+                                       random register contents                      top planned
+scan shift simulation                  a pattern through every chain at both         planned
+                                       levels
+flat timing                            setup and hold across both levels with        planned
+                                       extracted parasitics, fast and slow corners
+flat IR analysis                       drop of the top mesh and each tile instance   planned
+                                       added, at 1.25 times the workload power
+=====================================  ============================================  ==========
