@@ -1,7 +1,4 @@
-module srt_merge #(
-  parameter int         LEVEL = 1,
-  parameter logic [2:0] GROUP = 3'd0
-) (
+module srt_merge (
   input  logic         clock,
   input  logic         reset_n,
   input  logic [319:0] a_data,
@@ -57,18 +54,10 @@ module srt_merge #(
     end
   end
 
-  // region bits above this level name the output group, so only the lower ones are stored
-  for (genvar k = 0; k < 8; k++) begin : g_output
-    logic [36+LEVEL:0] stored_entry;
-
-    always_ff @(posedge clock) begin
-      stored_entry <= slot[k][36+LEVEL:0];
-    end
-
-    if (LEVEL < 3) begin : g_group
-      assign merged_data[40*k +: 40] = {GROUP[2-LEVEL:0] & {(3-LEVEL){merged_valid}}, stored_entry};
-    end else begin : g_full
-      assign merged_data[40*k +: 40] = stored_entry;
+  // entries keep their region bits, so an absent list stays all zeros through every level
+  always_ff @(posedge clock) begin
+    for (int k = 0; k < 8; k++) begin
+      merged_data[40*k +: 40] <= slot[k];
     end
   end
 

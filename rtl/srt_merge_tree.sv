@@ -21,10 +21,7 @@ module srt_merge_tree #(
 
   // level 1, one unit per column
   for (genvar column = 0; column < 4; column++) begin : g_level1
-    srt_merge #(
-      .LEVEL (1),
-      .GROUP (3'(column))
-    ) u_merge (
+    srt_merge u_merge (
       .clock        (clock),
       .reset_n      (reset_n),
       .a_data       (list_data[2*column]),
@@ -50,10 +47,7 @@ module srt_merge_tree #(
 
   // level 2, columns 0 and 1, columns 2 and 3
   for (genvar pair = 0; pair < 2; pair++) begin : g_level2
-    srt_merge #(
-      .LEVEL (2),
-      .GROUP (3'(pair))
-    ) u_merge (
+    srt_merge u_merge (
       .clock        (clock),
       .reset_n      (reset_n),
       .a_data       (level2_input_data[2*pair]),
@@ -78,10 +72,7 @@ module srt_merge_tree #(
   end
 
   // level 3
-  srt_merge #(
-    .LEVEL (3),
-    .GROUP (3'd0)
-  ) u_level3 (
+  srt_merge u_level3 (
     .clock        (clock),
     .reset_n      (reset_n),
     .a_data       (level3_input_data[0]),
