@@ -1,0 +1,115 @@
+SHELL = /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE help synth tile_synth top_synth tile_floorplan tile_grid tile_global tile_repair \
+	tile_place tile_report tile_views tile_picture tile_early
+
+help:
+	@echo "synth            synthesis of both levels (tile_synth, top_synth)"
+	@echo "tile_place       tile layout through detailed placement (tile_floorplan .. tile_repair)"
+	@echo "tile_report      placed timing, area and trial global route of the tile"
+	@echo "tile_views       abstract LEF and Liberty views of the tile at SS, TT and FF"
+	@echo "tile_picture     picture of the placed tile"
+	@echo "tile_early       sign-off's early checks on the placed tile"
+
+include tools/tools.mk
+-include tools/sim_tile.mk
+-include tools/sim_top.mk
+
+TILE_RTL = rtl/srt_clock_gate.sv $(sort $(wildcard rtl/srt_tile*.sv))
+TOP_RTL = $(sort $(wildcard rtl/*.sv))
+
+# A build step depends on the checksum of its inputs, which is rewritten only when it differs, so
+# that a step is redone when an input's content changes and never for its date alone.
+FORCE:
+checksum = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+run_logged = $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# synthesis: $(call synthesis,LEVEL,RTL_FILES)
+define synthesis
+build/$(1)/synth/inputs.sum: FORCE
+	@$$(call checksum,$(2) tools/synth.tcl constraints/$(1).sdc constraints/$(1)_func.sdc)
+
+build/$(1)/synth/synth.v: build/$(1)/synth/inputs.sum
+	@echo "synthesis of $(1)"
+	@$$(call run_logged,$$(SYNTH) $(1) $$(@D) $(2),$$(@D)/synth.log)
+	@cat $$(@D)/figures.txt
+endef
+$(eval $(call synthesis,srt_tile,$(TILE_RTL)))
+$(eval $(call synthesis,srt_top,$(TOP_RTL)))
+tile_synth: build/srt_tile/synth/synth.v
+top_synth: build/srt_top/synth/synth.v
+synth: tile_synth top_synth
+
+# layout: $(call layout_stage,LEVEL,STAGE,INPUT,EXTRA_INPUTS)
+FLOW_SDC_srt_tile = constraints/srt_tile_flow.sdc
+FLOW_SDC_srt_top = constraints/srt_top_flow.sdc
+FLOW_TOP_LAYER_srt_tile = M6
+FLOW_TOP_LAYER_srt_top = M7
+FLOW_COMMON = flow/common/libraries.tcl flow/common/save.tcl $(FLOW_HOOKS)
+
+define layout_stage
+build/$(1)/$(2).sum: FORCE $(3)
+	@$$(call checksum,$(3) flow/$(1)/$(2).tcl $(FLOW_COMMON) $(4) constraints/$(1).sdc $(FLOW_SDC_$(1)))
+
+build/$(1)/$(2).odb: build/$(1)/$(2).sum
+	@echo "$(1) $(2)"
+	@export FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_INPUT=$(3) FLOW_OUTPUT=build/$(1)/$(2) \
+		FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_TOP_LAYER=$(FLOW_TOP_LAYER_$(1)) FLOW_CORNER=SS; \
+	$$(call run_logged,$$(PNR) flow/$(1)/$(2).tcl,build/$(1)/$(2).log)
+
+build/$(1)/$(2).def: build/$(1)/$(2).odb
+endef
+
+$(eval $(call layout_stage,srt_tile,1_floorplan,build/srt_tile/synth/synth.v,flow/srt_tile/pins.tcl flow/srt_tile/straps.tcl flow/common/scan_swap.tcl))
+$(eval $(call layout_stage,srt_tile,2_grid,build/srt_tile/1_floorplan.odb,flow/srt_tile/straps.tcl))
+$(eval $(call layout_stage,srt_tile,3_global,build/srt_tile/2_grid.odb,flow/common/scan_stitch.tcl))
+$(eval $(call layout_stage,srt_tile,4_repair,build/srt_tile/3_global.odb,))
+$(eval $(call layout_stage,srt_tile,5_detail,build/srt_tile/4_repair.odb,))
+tile_floorplan: build/srt_tile/1_floorplan.def
+tile_grid: build/srt_tile/2_grid.def
+tile_global: build/srt_tile/3_global.def
+tile_repair: build/srt_tile/4_repair.def
+tile_place: build/srt_tile/5_detail.def
+
+# placed figures
+build/srt_tile/report_placed.sum: FORCE build/srt_tile/5_detail.odb
+	@$(call checksum,build/srt_tile/5_detail.odb flow/srt_tile/report_placed.tcl flow/common/report_placed.tcl $(FLOW_COMMON) constraints/srt_tile.sdc constraints/srt_tile_func.sdc)
+
+build/srt_tile/report_placed.txt: build/srt_tile/report_placed.sum
+	@echo "srt_tile placed report"
+	@export FLOW_INPUT=build/srt_tile/5_detail.odb FLOW_OUTPUT=build/srt_tile/report_placed FLOW_TOP_LAYER=M6; \
+	$(call run_logged,$(PNR) flow/srt_tile/report_placed.tcl,build/srt_tile/report_placed.log)
+tile_report: build/srt_tile/report_placed.txt
+	@cat $<
+
+# timing views, one corner a session, and the abstract
+TILE_VIEWS = build/srt_tile/views/srt_tile.lef $(foreach corner,SS TT FF,build/srt_tile/views/srt_tile_$(corner).lib)
+build/srt_tile/views/inputs.sum: FORCE build/srt_tile/5_detail.odb
+	@$(call checksum,build/srt_tile/5_detail.odb flow/srt_tile/view_liberty.tcl flow/srt_tile/view_lef.tcl $(FLOW_COMMON) constraints/srt_tile.sdc constraints/srt_tile_view.sdc)
+
+build/srt_tile/views/srt_tile_%.lib: build/srt_tile/views/inputs.sum
+	@echo "srt_tile view $*"
+	@export FLOW_CORNER=$* FLOW_INPUT=build/srt_tile/5_detail.odb FLOW_OUTPUT=build/srt_tile/views/srt_tile_$* FLOW_TOP_LAYER=M6; \
+	$(call run_logged,$(PNR) flow/srt_tile/view_liberty.tcl,build/srt_tile/views/srt_tile_$*.log)
+
+build/srt_tile/views/srt_tile.lef: build/srt_tile/views/inputs.sum
+	@echo "srt_tile abstract"
+	@export FLOW_INPUT=build/srt_tile/5_detail.odb FLOW_OUTPUT=build/srt_tile/views/srt_tile; \
+	$(call run_logged,$(PNR) flow/srt_tile/view_lef.tcl,build/srt_tile/views/srt_tile_lef.log)
+tile_views: $(TILE_VIEWS)
+
+# picture of the placed tile
+build/srt_tile/picture.sum: FORCE build/srt_tile/5_detail.def
+	@$(call checksum,build/srt_tile/5_detail.def flow/common/picture.tcl)
+
+build/srt_tile/5_detail.png: build/srt_tile/picture.sum
+	@export PICTURE_DEF=build/srt_tile/5_detail.def PICTURE_PNG=$@; \
+	$(call run_logged,$(PICTURE) flow/common/picture.tcl,build/srt_tile/picture.log)
+tile_picture: build/srt_tile/5_detail.png
+
+# sign-off's early checks, on the placed DEF
+tile_early: build/srt_tile/5_detail.def
+	signoff run signoff/srt_tile.toml --early $<
+
+-include flow/srt_top.mk

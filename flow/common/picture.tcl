@@ -1,0 +1,8 @@
+# Picture of a saved stage, drawn from its DEF: PICTURE_DEF and PICTURE_PNG in the environment.
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_def $::env(PICTURE_DEF)
+
+save_image -resolution 0.05 $::env(PICTURE_PNG)
