@@ -206,7 +206,7 @@ global order. Each result has ``res_valid`` high for one cycle, and ``res_data``
 cycle in which ``res_valid`` is low.
 
 If the last beats of an event are at the object ports in cycle 0, its result is at ``res_data`` in cycle
-12 when the four spine depths (``SPINE_INPUT_DEPTH``, ``SPINE_LEVEL2_DEPTH``,
+15 when the four spine depths (``SPINE_INPUT_DEPTH``, ``SPINE_LEVEL2_DEPTH``,
 ``SPINE_LEVEL3_DEPTH``, ``SPINE_RESULT_DEPTH``) are 0, and one cycle later for each register that they
 add. The top takes one event every N/8 cycles, like the tile.
 

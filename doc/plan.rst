@@ -132,19 +132,19 @@ unit, so that the lists of one event always meet in the same cycle.
      - 2,376
      - spine, beside each tile's output pins
    * - Level-1 merge, one unit per column
-     - 1,220
+     - 4,136
      - spine, along each column
    * - ``SPINE_LEVEL2_DEPTH`` registers
      - 1,284 per stage
      - spine
    * - Level-2 merge, columns 0 and 1, and columns 2 and 3
-     - 626
+     - 2,068
      - spine, in columns 1 and 3
    * - ``SPINE_LEVEL3_DEPTH`` registers
      - 642 per stage
      - spine
    * - Level-3 merge
-     - 321
+     - 1,034
      - spine, beside the east band
    * - ``SPINE_RESULT_DEPTH`` registers
      - 321 per stage
@@ -160,17 +160,19 @@ filter keeps a copy of it from the start-of-event beat for the rest of the event
 the tile's input, so the tile's input pins see a register output.
 
 A merge unit (``srt_merge``) takes two sorted lists of eight 40-bit entries, list a from the lower
-regions and list b from the higher, and registers the top eight. Entry a_i goes to slot i + j when it
-beats b_j but not b_(j-1), and b_j likewise, so 36 comparisons a_i against b_j with i + j <= 7 decide
-every slot. Slot k then selects one of its 2 (k + 1) candidates through one-hot lines, 72 lines per unit.
-Ties go to list a. A unit fires in every cycle in which either input is valid, and an input that is not
-valid contributes eight all-zero entries. A level-1 unit stores one region bit per entry and a level-2
-unit two, because the unit's position fixes the higher region bits. ``ALIGN_ERR`` is set when the
-capture registers' valid bits differ in a cycle.
+regions and list b from the higher, and gives the top eight in two stages. Entry a_i goes to slot i + j
+when it beats b_j but not b_(j-1), and b_j likewise, so 36 comparisons a_i against b_j with i + j <= 7
+decide every slot. Slot k selects one of its 2 (k + 1) candidates through one-hot lines, 72 lines per
+unit. The compare stage registers the 16 entries and the 72 select lines, and the select stage registers
+the eight slots. Compare, select and the spine wire in front of a unit took 689 ps of the 740.7 ps period
+in the first synthesis, before any wire, so the unit was split. Ties go to list a. A unit fires in every
+cycle in which either input is valid, and an input that is not valid contributes eight all-zero entries,
+which keep their zero region bits through every level. ``ALIGN_ERR`` is set when the capture registers'
+valid bits differ in a cycle.
 
 The configuration crossing adds 1,760 registers, the register block 362, the STATUS crossing 30 and the
-reset logic 15. The top holds 11,831 registers in all, 11,449 on ``clk_core`` and 382 on ``clk_apb``,
-and the first synthesis gives 37,894 cells.
+reset logic 15. The top holds 16,902 registers in all, 16,520 on ``clk_core`` and 382 on ``clk_apb``,
+and synthesis with the two-stage merge gives 45,646 cells.
 
 
 Configuration and status crossings
@@ -267,7 +269,7 @@ a synchronizer.
 level               chains        flip-flops          longest chain, shift time
 ==================  ============  ==================  ================================
 ``srt_tile``        4             4,241               about 1,060, 10.6 us at 100 MHz
-``srt_top`` core    12            11,449              about 955
+``srt_top`` core    12            16,520              about 1,377
 ``srt_top`` APB     1             382                 382
 ==================  ============  ==================  ================================
 

@@ -12,7 +12,9 @@ module srt_merge (
   logic [39:0] a_entry [8];
   logic [39:0] b_entry [8];
   logic [7:0]  a_beats [8];
-  logic [39:0] slot [8];
+  logic [39:0] a_held [8];
+  logic [39:0] b_held [8];
+  logic        compare_valid;
 
   for (genvar position = 0; position < 8; position++) begin : g_entry
     assign a_entry[position] = a_data[40*position +: 40];
@@ -30,10 +32,32 @@ module srt_merge (
     end
   end
 
+  // compare stage: entries and one-hot takes are registered, because compare, take and select in one
+  // cycle leave no time for the spine wire in front of the unit
+  always_ff @(posedge clock) begin
+    for (int position = 0; position < 8; position++) begin
+      a_held[position] <= a_entry[position];
+      b_held[position] <= b_entry[position];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      compare_valid <= 1'b0;
+      merged_valid <= 1'b0;
+    end else begin
+      compare_valid <= a_valid | b_valid;
+      merged_valid <= compare_valid;
+    end
+  end
+
   // slot k takes a_i when exactly k - i entries of b are ahead of it, and b_j likewise
   for (genvar k = 0; k < 8; k++) begin : g_slot
     logic [k:0] take_a;
     logic [k:0] take_b;
+    logic [k:0] take_a_held;
+    logic [k:0] take_b_held;
+    logic [39:0] slot;
 
     for (genvar i = 0; i <= k; i++) begin : g_candidate
       if (i == k) begin : g_first
@@ -45,27 +69,23 @@ module srt_merge (
       end
     end
 
+    always_ff @(posedge clock) begin
+      take_a_held <= take_a;
+      take_b_held <= take_b;
+    end
+
+    // select stage
     always_comb begin
-      slot[k] = '0;
+      slot = '0;
       for (int i = 0; i <= k; i++) begin
-        slot[k] = slot[k] | ({40{take_a[i]}} & a_entry[i]);
-        slot[k] = slot[k] | ({40{take_b[i]}} & b_entry[i]);
+        slot = slot | ({40{take_a_held[i]}} & a_held[i]);
+        slot = slot | ({40{take_b_held[i]}} & b_held[i]);
       end
     end
-  end
 
-  // entries keep their region bits, so an absent list stays all zeros through every level
-  always_ff @(posedge clock) begin
-    for (int k = 0; k < 8; k++) begin
-      merged_data[40*k +: 40] <= slot[k];
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      merged_valid <= 1'b0;
-    end else begin
-      merged_valid <= a_valid | b_valid;
+    // entries keep their region bits, so an absent list stays all zeros through every level
+    always_ff @(posedge clock) begin
+      merged_data[40*k +: 40] <= slot;
     end
   end
 
