@@ -11,6 +11,11 @@ help:
 	@echo "tile_views       abstract LEF and Liberty views of the tile at SS, TT and FF"
 	@echo "tile_picture     picture of the placed tile"
 	@echo "tile_early       sign-off's early checks on the placed tile"
+	@echo "top_place        top layout through detailed placement, on the tile's views"
+	@echo "top_report       placed timing, SLVT share, trial global route and drop estimate of the top"
+	@echo "top_picture      picture of the placed top"
+	@echo "top_early        sign-off's early checks on the placed top"
+	@echo "check            every check that CI runs, with a closing count"
 
 include tools/tools.mk
 -include tools/sim_tile.mk
@@ -113,3 +118,43 @@ tile_early: build/srt_tile/5_detail.def
 	signoff run signoff/srt_tile.toml --early $<
 
 -include flow/srt_top.mk
+
+-include checks/checks.mk
+
+# checks that CI runs; each leaves a line in build/check and never stops the others
+CHECKS = function_srt_tile function_srt_top sim_srt_tile sim_srt_top \
+	early_srt_tile early_srt_top floorplan_srt_tile floorplan_srt_top
+check_step = mkdir -p build/check && start=$$(date +%s) && \
+	if $(2) > build/check/$(1).log 2>&1; then verdict=pass; else verdict=FAIL; fi && \
+	printf '%-5s %-20s %5d s  build/check/%s.log\n' $$verdict $(1) $$(( $$(date +%s) - start )) $(1) \
+	| tee build/check/$(1).result
+
+check:
+	@rm -rf build/check
+	@$(MAKE) --no-print-directory -k -j 3 $(addprefix check_,$(CHECKS)) || true
+	@cat build/check/*.result
+	@passed=$$(grep -c '^pass' build/check/*.result | awk -F: '{n += $$2} END {print n}'); \
+	total=$$(ls build/check/*.result | wc -l); failed=$$(( $(words $(CHECKS)) - passed )); \
+	echo "check: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# sign-off's source checks, each level in its own folder
+check_function_%:
+	@$(call check_step,function_$*,signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.function)
+
+# the project's own simulations: model, cases, four-state and random-start runs, other sizes
+check_sim_srt_tile:
+	@$(call check_step,sim_srt_tile,$(MAKE) --no-print-directory tile-model tile-cases tile-poppy-random tile-sizes)
+check_sim_srt_top:
+	@$(call check_step,sim_srt_top,$(MAKE) --no-print-directory top-sim)
+
+# layout through placement, then sign-off's early checks and the floorplan check
+check_early_srt_tile:
+	@$(call check_step,early_srt_tile,$(MAKE) --no-print-directory tile_place && \
+	signoff run signoff/srt_tile.toml --early build/srt_tile/5_detail.def --out build/signoff/srt_tile.early)
+check_early_srt_top: check_early_srt_tile
+	@$(call check_step,early_srt_top,$(MAKE) --no-print-directory top_place && \
+	signoff run signoff/srt_top.toml --early build/srt_top/5_detail.def --out build/signoff/srt_top.early)
+check_floorplan_srt_tile: check_early_srt_tile
+	@$(call check_step,floorplan_srt_tile,$(MAKE) --no-print-directory check_floorplan_tile)
+check_floorplan_srt_top: check_early_srt_top
+	@$(call check_step,floorplan_srt_top,$(MAKE) --no-print-directory check_floorplan_top)

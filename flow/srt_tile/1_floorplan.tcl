@@ -4,12 +4,15 @@ read_verilog $::env(FLOW_INPUT)
 link_design srt_tile
 read_sdc $::env(FLOW_SDC)
 
-# outline from the netlist's cell area
+# outline from the cell area after the scan swap, which turns every DFFHQN into the larger SDFH
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+        set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
 set utilization 0.60
