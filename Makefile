@@ -158,3 +158,8 @@ check_floorplan_srt_tile: check_early_srt_tile
 	@$(call check_step,floorplan_srt_tile,$(MAKE) --no-print-directory check_floorplan_tile)
 check_floorplan_srt_top: check_early_srt_top
 	@$(call check_step,floorplan_srt_top,$(MAKE) --no-print-directory check_floorplan_top)
+
+# pictures kept under runs/, made from the layout pictures
+runs/%_placed.png: build/%/5_detail.png
+	convert $< -resize 900x $@
+pictures: tile_picture top_picture runs/srt_tile_placed.png runs/srt_top_placed.png

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one layout run that decided something. Slack is at SS with 5% derates and the setup
+uncertainty of the specification, on placement parasitics and ideal clocks until a clock tree is
+built. Hold is before the clock tree. Overflow is the trial global route's final count. Area is the
+cell area that the placer reports, with its utilization where only that was kept.
+
+==========  ========  ========  ===============  ========  =======  ========  ========  =====  ===========  ======
+run         level     commit    stage reached    WNS ps    TNS ps   hold ps   overflow  DRC    area um2     cells
+==========  ========  ========  ===============  ========  =======  ========  ========  =====  ===========  ======
+tile-p1     srt_tile  fce64ca   placement        +53.1     0        -11.1     0         n/a    68% of 5208  21,477
+top-p1      srt_top   df28b02   placement        +17.5     0        -10.8     0         n/a    not kept     74,381
+tile-p2     srt_tile  cb6ce06   placement        +46.4     0        -10.6     0         n/a    3,499        20,776
+top-p2      srt_top   cb6ce06   placement        -0.1      -0.1     -10.8     0         n/a    59,148       74,282
+==========  ========  ========  ===============  ========  =======  ========  ========  =====  ===========  ======
+
+DRC is n/a until detailed routing. Records:
+
+- ``synthesis.rst``: first synthesis of both levels, cell counts, and the split of the merge unit.
+- ``placement.rst``: first placements of both levels, the tile outline after the scan swap.
