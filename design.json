@@ -57,7 +57,18 @@
     "inc": [],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=regions07",
+      "+test=align",
+      "+test=config",
+      "+test=framing",
+      "+test=apb",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=status",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -206,9 +206,9 @@ global order. Each result has ``res_valid`` high for one cycle, and ``res_data``
 cycle in which ``res_valid`` is low.
 
 If the last beats of an event are at the object ports in cycle 0, its result is at ``res_data`` in cycle
-15 when the four spine depths (``SPINE_INPUT_DEPTH``, ``SPINE_LEVEL2_DEPTH``,
-``SPINE_LEVEL3_DEPTH``, ``SPINE_RESULT_DEPTH``) are 0, and one cycle later for each register that they
-add. The top takes one event every N/8 cycles, like the tile.
+16 with the spine depths as built (``SPINE_LEVEL3_DEPTH`` = 1, and ``SPINE_INPUT_DEPTH``,
+``SPINE_LEVEL2_DEPTH`` and ``SPINE_RESULT_DEPTH`` = 0). Each register that the depths add or remove
+moves it by one cycle. The top takes one event every N/8 cycles, like the tile.
 
 
 Register interface
@@ -257,7 +257,7 @@ Timing across the clocks
 
 The configuration and STATUS cross between ``clk_apb`` and ``clk_core``. Below, W is the ``clk_apb``
 edge at which a write completes, and the ``clk_core`` edges that follow W are counted 1, 2, 3 and so on.
-Every figure holds with all spine depths at 0.
+Every figure holds with ``SPINE_INPUT_DEPTH`` at 0, as built.
 
 An event whose start-of-event beats are taken by the object ports at core edge k is filtered with the
 old value of a register written at W when k <= 5, and with the new value when

@@ -140,9 +140,9 @@ unit, so that the lists of one event always meet in the same cycle.
    * - Level-2 merge, columns 0 and 1, and columns 2 and 3
      - 2,068
      - spine, in columns 1 and 3
-   * - ``SPINE_LEVEL3_DEPTH`` registers
+   * - ``SPINE_LEVEL3_DEPTH`` registers, 1 as built
      - 642 per stage
-     - spine
+     - spine, between level 2 in column 1 and level 3
    * - Level-3 merge
      - 1,034
      - spine, beside the east band
@@ -171,8 +171,8 @@ which keep their zero region bits through every level. ``ALIGN_ERR`` is set when
 valid bits differ in a cycle.
 
 The configuration crossing adds 1,760 registers, the register block 362, the STATUS crossing 30 and the
-reset logic 15. The top holds 16,902 registers in all, 16,520 on ``clk_core`` and 382 on ``clk_apb``,
-and synthesis with the two-stage merge gives 45,646 cells.
+reset logic 15. The top holds 17,544 registers in all, 17,162 on ``clk_core`` and 382 on ``clk_apb``,
+and synthesis with the two-stage merge and one level-3 spine register gives 46,791 cells.
 
 
 Configuration and status crossings
@@ -269,7 +269,7 @@ a synchronizer.
 level               chains        flip-flops          longest chain, shift time
 ==================  ============  ==================  ================================
 ``srt_tile``        4             4,241               about 1,060, 10.6 us at 100 MHz
-``srt_top`` core    12            16,520              about 1,377
+``srt_top`` core    12            17,162              about 1,430
 ``srt_top`` APB     1             382                 382
 ==================  ============  ==================  ================================
 

@@ -1,7 +1,8 @@
 module srt_top #(
   parameter int SPINE_INPUT_DEPTH = 0,
   parameter int SPINE_LEVEL2_DEPTH = 0,
-  parameter int SPINE_LEVEL3_DEPTH = 0,
+  // level 2 of columns 0 and 1 lies about 360 um from level 3, more than one cycle of spine wire
+  parameter int SPINE_LEVEL3_DEPTH = 1,
   parameter int SPINE_RESULT_DEPTH = 0
 ) (
   input  logic         clk_core,
