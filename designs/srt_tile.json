@@ -35,7 +35,15 @@
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ties",
+      "+test=pairs",
+      "+test=ranks",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=gaps +seed=3",
+      "+test=framing +seed=4",
+      "+test=reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/plan.rst",
