@@ -112,7 +112,9 @@ and C2 from the second. A run marked planned does not exist yet.
      - serious
      - The core loads its copy of a register only when three consecutive synchronized samples agree,
        which holds while the spread stays under two core periods.
-     - top run config, sign-off's crossing check (planned)
+     - unit bench ``tests/units/srt_config_crossing_tb.sv`` (2,000 writes with each bit skewed by up
+       to 1.9 core periods: no mixed value, against 36 with the two-sample rule), top run config,
+       measured spread on the routed top (planned)
    * - C2
      - An APB reset alone could erase sticky STATUS errors through the clear toggle. After an odd number
        of STATUS writes the reset returned the toggle to 0, and the core saw a toggle edge with the last
