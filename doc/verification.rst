@@ -81,13 +81,35 @@ random       a random mix of all of the above
 Sign-off and coverage
 ---------------------
 
-Sign-off runs both benches on the RTL and on the netlists. It also injects mutants, 30 over all modules
-and 20 more in control logic, and requires 85% and 70% of them to be caught, and it measures toggle
-coverage, which must reach 85% from RTL freeze on. A surviving mutant is answered with a better test.
-The stimulus follows the methods of *Functional testing of LSI/VLSI based systems with measure of fault
-coverage* and *HDL mutation based simulation data generation by propagation guided search*, so that a
-wrong tie-break or a near-tie error reaches the outputs. The workload runs give the two figures that
-the limits hold, cycles per event (at most 4.0) and tile latency (at most 6 cycles).
+Sign-off runs both benches on the RTL and on the netlists. It injects mutants, 30 over all modules and
+20 more in control logic, and requires 26 and 14 of them to be caught, and it measures line and branch
+coverage, which must reach 90% from RTL freeze on. A surviving mutant is answered with a better test.
+
+The stimulus follows the critical-path method of *Functional testing of LSI/VLSI based systems with
+measure of fault coverage* (section "Critical path test generation at register transfer language
+level"), which sensitizes one path from a faulty comparator to an output, and the propagation cost of
+*HDL-mutation based simulation data generation by propagation guided search* (section "Local
+propagation cost"), which steers data so that a fault effect is not masked on its way out. For this
+design both mean momenta one LSB apart and exact ties at chosen index pairs, placed at ranks where a
+wrong win moves an object across a slot boundary and so changes ``out_data``. The workload runs give the
+two figures that the limits hold, cycles per event (at most 4.0) and tile latency (at most 6 cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - level
+     - mutants caught
+     - survivors
+   * - ``srt_tile``
+     - 30 of 30 and 20 of 20
+     - none in the default draw
+   * - ``srt_top``
+     - 29 of 30 and 19 of 20
+     - Both lie inside a tile instance: the tile's framing reset stuck inactive, and its accept term
+       stuck at "event open". The top's filter forwards only beats of open events, each event led by
+       its start-of-event beat, so neither changes a top port, and no top test can show them. The
+       tile bench catches both.
 
 
 The project's own checks
