@@ -123,6 +123,7 @@ tile_early: build/srt_tile/5_detail.def
 -include checks/checks.mk
 
 # checks that CI runs; each leaves a line in build/check and never stops the others
+comma := ,
 CHECKS = function_srt_tile function_srt_top sim_srt_tile sim_srt_top \
 	early_srt_tile early_srt_top floorplan_srt_tile floorplan_srt_top
 check_step = mkdir -p build/check && start=$$(date +%s) && \
@@ -140,7 +141,7 @@ check:
 
 # sign-off's source checks, each level in its own folder
 check_function_%:
-	@$(call check_step,function_$*,signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.function)
+	@$(call check_step,function_$*,signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out build/signoff/$*.function)
 
 # the project's own simulations: model, cases, four-state and random-start runs, other sizes
 check_sim_srt_tile:
