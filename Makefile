@@ -139,9 +139,9 @@ check:
 	total=$$(ls build/check/*.result | wc -l); failed=$$(( $(words $(CHECKS)) - passed )); \
 	echo "check: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# sign-off's source checks, each level in its own folder
+# sign-off's source checks and mutants, each level in its own folder
 check_function_%:
-	@$(call check_step,function_$*,signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out build/signoff/$*.function)
+	@$(call check_step,function_$*,signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/signoff/$*.function)
 
 # the project's own simulations: model, cases, four-state and random-start runs, other sizes
 check_sim_srt_tile:
@@ -154,7 +154,7 @@ check_early_srt_tile:
 	@$(call check_step,early_srt_tile,$(MAKE) --no-print-directory tile_place && \
 	signoff run signoff/srt_tile.toml --early build/srt_tile/5_detail.def --out build/signoff/srt_tile.early)
 check_early_srt_top: check_early_srt_tile
-	@$(call check_step,early_srt_top,$(MAKE) --no-print-directory top_place && \
+	@$(call check_step,early_srt_top,$(MAKE) --no-print-directory top_place tile_views && \
 	signoff run signoff/srt_top.toml --early build/srt_top/5_detail.def --out build/signoff/srt_top.early)
 check_floorplan_srt_tile: check_early_srt_tile
 	@$(call check_step,floorplan_srt_tile,$(MAKE) --no-print-directory check_floorplan_tile)
