@@ -1,14 +1,16 @@
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE help synth tile_synth top_synth tile_floorplan tile_grid tile_global tile_repair \
-	tile_place tile_report tile_views tile_picture tile_early
+.PHONY: FORCE help synth tile_synth top_synth
 
 help:
 	@echo "synth            synthesis of both levels (tile_synth, top_synth)"
 	@echo "tile_place       tile layout through detailed placement (tile_floorplan .. tile_repair)"
 	@echo "tile_report      placed timing, area and trial global route of the tile"
-	@echo "tile_views       abstract LEF and Liberty views of the tile at SS, TT and FF"
+	@echo "tile_route       clock tree and detailed routing of the tile (tile_cts)"
+	@echo "tile_gds         GDS of the routed tile, after the ECO stage (tile_eco)"
+	@echo "tile_final       final database, DEF, GDS and picture of the routed tile"
+	@echo "tile_views       abstract LEF and Liberty views of the routed tile at SS, TT and FF"
 	@echo "tile_picture     picture of the placed tile"
 	@echo "tile_early       sign-off's early checks on the placed tile"
 	@echo "top_place        top layout through detailed placement, on the tile's views"
@@ -67,57 +69,7 @@ build/$(1)/$(2).odb: build/$(1)/$(2).sum
 build/$(1)/$(2).def: build/$(1)/$(2).odb
 endef
 
-$(eval $(call layout_stage,srt_tile,1_floorplan,build/srt_tile/synth/synth.v,flow/srt_tile/pins.tcl flow/srt_tile/straps.tcl flow/common/scan_swap.tcl))
-$(eval $(call layout_stage,srt_tile,2_grid,build/srt_tile/1_floorplan.odb,flow/srt_tile/straps.tcl))
-$(eval $(call layout_stage,srt_tile,3_global,build/srt_tile/2_grid.odb,flow/common/scan_stitch.tcl))
-$(eval $(call layout_stage,srt_tile,4_repair,build/srt_tile/3_global.odb,))
-$(eval $(call layout_stage,srt_tile,5_detail,build/srt_tile/4_repair.odb,))
-tile_floorplan: build/srt_tile/1_floorplan.def
-tile_grid: build/srt_tile/2_grid.def
-tile_global: build/srt_tile/3_global.def
-tile_repair: build/srt_tile/4_repair.def
-tile_place: build/srt_tile/5_detail.def
-
-# placed figures
-build/srt_tile/report_placed.sum: FORCE build/srt_tile/5_detail.odb
-	@$(call checksum,build/srt_tile/5_detail.odb flow/srt_tile/report_placed.tcl flow/common/report_placed.tcl $(FLOW_COMMON) constraints/srt_tile.sdc constraints/srt_tile_func.sdc)
-
-build/srt_tile/report_placed.txt: build/srt_tile/report_placed.sum
-	@echo "srt_tile placed report"
-	@export FLOW_INPUT=build/srt_tile/5_detail.odb FLOW_OUTPUT=build/srt_tile/report_placed FLOW_TOP_LAYER=M6; \
-	$(call run_logged,$(PNR) flow/srt_tile/report_placed.tcl,build/srt_tile/report_placed.log)
-tile_report: build/srt_tile/report_placed.txt
-	@cat $<
-
-# timing views, one corner a session, and the abstract
-TILE_VIEWS = build/srt_tile/views/srt_tile.lef $(foreach corner,SS TT FF,build/srt_tile/views/srt_tile_$(corner).lib)
-build/srt_tile/views/inputs.sum: FORCE build/srt_tile/5_detail.odb
-	@$(call checksum,build/srt_tile/5_detail.odb flow/srt_tile/view_liberty.tcl flow/srt_tile/view_lef.tcl $(FLOW_COMMON) constraints/srt_tile.sdc constraints/srt_tile_view.sdc)
-
-build/srt_tile/views/srt_tile_%.lib: build/srt_tile/views/inputs.sum
-	@echo "srt_tile view $*"
-	@export FLOW_CORNER=$* FLOW_INPUT=build/srt_tile/5_detail.odb FLOW_OUTPUT=build/srt_tile/views/srt_tile_$* FLOW_TOP_LAYER=M6; \
-	$(call run_logged,$(PNR) flow/srt_tile/view_liberty.tcl,build/srt_tile/views/srt_tile_$*.log)
-
-build/srt_tile/views/srt_tile.lef: build/srt_tile/views/inputs.sum
-	@echo "srt_tile abstract"
-	@export FLOW_INPUT=build/srt_tile/5_detail.odb FLOW_OUTPUT=build/srt_tile/views/srt_tile; \
-	$(call run_logged,$(PNR) flow/srt_tile/view_lef.tcl,build/srt_tile/views/srt_tile_lef.log)
-tile_views: $(TILE_VIEWS)
-
-# picture of the placed tile
-build/srt_tile/picture.sum: FORCE build/srt_tile/5_detail.def
-	@$(call checksum,build/srt_tile/5_detail.def flow/common/picture.tcl)
-
-build/srt_tile/5_detail.png: build/srt_tile/picture.sum
-	@export PICTURE_DEF=build/srt_tile/5_detail.def PICTURE_PNG=$@; \
-	$(call run_logged,$(PICTURE) flow/common/picture.tcl,build/srt_tile/picture.log)
-tile_picture: build/srt_tile/5_detail.png
-
-# sign-off's early checks, on the placed DEF
-tile_early: build/srt_tile/5_detail.def
-	signoff run signoff/srt_tile.toml --early $<
-
+include flow/srt_tile.mk
 -include flow/srt_top.mk
 
 -include checks/checks.mk

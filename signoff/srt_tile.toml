@@ -3,7 +3,8 @@ design = "designs/srt_tile.json"
 
 [files]
 synth = "build/srt_tile/synth/synth.v"
-def = "build/srt_tile/5_detail.def"
+def = "build/srt_tile/final.def"
+gds = "build/srt_tile/final.gds"
 
 [[mode]]
 name = "func"

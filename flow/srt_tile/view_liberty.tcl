@@ -2,7 +2,10 @@
 source flow/common/libraries.tcl
 read_libraries $::env(FLOW_CORNER)
 read_db $::env(FLOW_INPUT)
-read_sdc constraints/srt_tile_view.sdc
 set_layout_rules
-estimate_parasitics -placement
+extract_by_rules $platform/rcx_patterns.rules
+
+# the clock is propagated through the routed tree
+set ::clock_tree_built 1
+read_sdc constraints/srt_tile_view.sdc
 write_timing_model -library_name srt_tile_$::env(FLOW_CORNER) -cell_name srt_tile $::env(FLOW_OUTPUT).lib
