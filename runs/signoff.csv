@@ -1,0 +1,15 @@
+name,figure,value
+srt_tile,bench_event_cycles,4
+srt_tile,bench_latency_cycles,5
+srt_tile,cell_area_um2,3698.79
+srt_tile,core_area_um2,5600.47
+srt_tile,die_area_um2,5832
+srt_tile,excepted_endpoints,0
+srt_tile,exceptions,2
+srt_tile,hold_slack_ns,0.009615
+srt_tile,period_ns,0.7407
+srt_tile,power_mw,11.0904
+srt_tile,setup_slack_ns,0.031811
+srt_tile,synth_cells,19009
+srt_tile,timed_endpoints,17574
+srt_tile,wire_length_um,181301
