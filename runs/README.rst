@@ -3,7 +3,8 @@ Runs
 
 Each row is one layout run that decided something. Slack is at SS with 5% derates and the setup
 uncertainty of the specification, on placement parasitics and ideal clocks until a clock tree is
-built. Hold is before the clock tree. Overflow is the trial global route's final count. Area is the
+built, and as sign-off measures it on extracted parasitics after routing. Hold is before the clock tree
+for placed runs, and at FF for routed ones. Overflow is the trial global route's final count. Area is the
 cell area that the placer reports, with its utilization where only that was kept.
 
 ==========  ========  ========  ===============  ========  =======  ========  ========  =====  ===========  ======
@@ -13,9 +14,11 @@ tile-p1     srt_tile  fce64ca   placement        +53.1     0        -11.1     0 
 top-p1      srt_top   df28b02   placement        +17.5     0        -10.8     0         n/a    not kept     74,381
 tile-p2     srt_tile  cb6ce06   placement        +46.4     0        -10.6     0         n/a    3,499        20,776
 top-p2      srt_top   cb6ce06   placement        -0.1      -0.1     -10.8     0         n/a    59,148       74,282
+tile-r1     srt_tile  8702496   GDS, sign-off    +31.8     0        +9.6      0         0      3,699        23,287
 ==========  ========  ========  ===============  ========  =======  ========  ========  =====  ===========  ======
 
 DRC is n/a until detailed routing. Records:
 
 - ``synthesis.rst``: first synthesis of both levels, cell counts, and the split of the merge unit.
 - ``placement.rst``: first placements of both levels, the tile outline after the scan swap.
+- ``tile_signoff.rst``: the routed tile and its whole sign-off run.
