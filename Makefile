@@ -71,13 +71,14 @@ endef
 
 include flow/srt_tile.mk
 -include flow/srt_top.mk
+-include tools/equiv.mk
 
 -include checks/checks.mk
 
 # checks that CI runs; each leaves a line in build/check and never stops the others
 comma := ,
 CHECKS = function_srt_tile function_srt_top sim_srt_tile sim_srt_top \
-	early_srt_tile early_srt_top floorplan_srt_tile floorplan_srt_top
+	early_srt_tile early_srt_top floorplan_srt_tile floorplan_srt_top equiv_srt_tile equiv_srt_top
 check_step = mkdir -p build/check && start=$$(date +%s) && \
 	if $(2) > build/check/$(1).log 2>&1; then verdict=pass; else verdict=FAIL; fi && \
 	printf '%-5s %-20s %5d s  build/check/%s.log\n' $$verdict $(1) $$(( $$(date +%s) - start )) $(1) \
