@@ -114,11 +114,12 @@ set_false_path -hold -from $reset_inputs
 
 # layout only
 if {$sdc_mode eq "flow"} {
-    set_input_delay {*}$core_outside -max 150 [get_ports scan_en]
-    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+    set_input_delay -clock clk_core -max 150 [get_ports scan_en]
     # Layout times scan_en against clk_core so that its net is buffered. It moves only while both
-    # clocks are stopped, so its loads on clk_apb flip-flops take the crossing bound instead.
+    # clocks are stopped, so its loads on clk_apb flip-flops take the crossing bound instead. The
+    # delay counts from the clock's edge at the pin, because the bound ignores clock latency.
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en] -to [all_registers -clock clk_apb -data_pins]
-    # The same paths have no hold relation, for the same reason.
-    set_false_path -hold -from [get_ports scan_en] -to [all_registers -clock clk_apb -data_pins]
+    # scan_en has no hold relation to either clock: every sign-off mode holds it constant, and
+    # after the tree its own early arrival would ask for a hold buffer at each scan flip-flop.
+    set_false_path -hold -from [get_ports scan_en]
 }

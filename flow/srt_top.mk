@@ -1,4 +1,5 @@
-.PHONY: top_floorplan top_grid top_global top_repair top_place top_report top_picture top_bumps top_early
+.PHONY: top_floorplan top_grid top_global top_repair top_place top_report top_picture top_bumps top_early \
+	top_cts top_route top_eco top_gds top_final
 
 # the tile enters as its abstract and its slow-corner timing view
 TOP_TILE_VIEWS = build/srt_tile/views/srt_tile.lef build/srt_tile/views/srt_tile_SS.lib
@@ -47,8 +48,44 @@ build/srt_top/bumps.toml: build/srt_top/bumps.sum
 	@echo "srt_top bumps"
 	@export FLOW_INPUT=build/srt_top/2_grid.odb FLOW_OUTPUT=build/srt_top/bumps; \
 	$(call run_logged,$(PNR) flow/srt_top/bumps.tcl,build/srt_top/bumps.log)
-top_bumps: build/srt_top/bumps.toml
+# the committed copy that sign-off's configuration includes
+signoff/srt_top.bumps.toml: build/srt_top/bumps.toml
+	cp $< $@
+top_bumps: signoff/srt_top.bumps.toml
 
 # sign-off's early checks, on the placed DEF
 top_early: build/srt_top/5_detail.def
 	signoff run signoff/srt_top.toml --early $<
+
+# clock tree, repair at SS and FF, with the tile's views of both corners
+TOP_CORNERS = flow/srt_top/corners.tcl build/srt_tile/views/srt_tile_FF.lib
+$(eval $(call layout_stage,srt_top,6_cts,build/srt_top/5_detail.odb,$(TOP_OUTLINE) $(TOP_CORNERS) flow/srt_top/report_clock.tcl))
+build/srt_top/6_cts.sum build/srt_top/7_route.sum build/srt_top/8_eco.sum: build/srt_tile/views/srt_tile_FF.lib
+top_cts: build/srt_top/6_cts.def
+
+# routing, the ECO stage and the final database
+$(eval $(call layout_stage,srt_top,7_route,build/srt_top/6_cts.odb,$(TOP_OUTLINE) $(TOP_CORNERS) flow/srt_top/report_clock.tcl))
+top_route: build/srt_top/7_route.def
+$(eval $(call layout_stage,srt_top,8_eco,build/srt_top/7_route.odb,$(TOP_OUTLINE) $(TOP_CORNERS)))
+$(eval $(call layout_stage,srt_top,final,build/srt_top/8_eco.odb,$(TOP_OUTLINE)))
+top_eco: build/srt_top/8_eco.def
+
+# GDS of the final DEF, with the tile's own GDS for its instances
+TOP_TILE_GDS = build/srt_tile/final.gds
+build/srt_top/gds.sum: FORCE build/srt_top/final.def $(TOP_TILE_GDS)
+	@$(call checksum,build/srt_top/final.def flow/srt_top/gds.py $(TOP_TILE_GDS) build/srt_tile/views/srt_tile.lef)
+
+build/srt_top/final.gds: build/srt_top/gds.sum
+	@echo "srt_top gds"
+	@$(call run_logged,klayout -zz -rd design=srt_top -rd def_file=build/srt_top/final.def -rd gds=$@ \
+		-rd tile_lef=build/srt_tile/views/srt_tile.lef -rd tile_gds=$(TOP_TILE_GDS) -r flow/srt_top/gds.py,build/srt_top/gds.log)
+top_gds: build/srt_top/final.gds
+
+# picture of the routed top
+build/srt_top/final.picture.sum: FORCE build/srt_top/final.def $(TOP_TILE_VIEWS)
+	@$(call checksum,build/srt_top/final.def flow/srt_top/picture.tcl build/srt_tile/views/srt_tile.lef)
+
+build/srt_top/final.png: build/srt_top/final.picture.sum
+	@export PICTURE_DEF=build/srt_top/final.def PICTURE_PNG=$@; \
+	$(call run_logged,$(PICTURE) flow/srt_top/picture.tcl,build/srt_top/final.picture.log)
+top_final: build/srt_top/final.def build/srt_top/final.gds build/srt_top/final.png

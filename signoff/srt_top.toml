@@ -1,8 +1,11 @@
-include = "signoff/srt_top.limits.toml"
+include = ["signoff/srt_top.limits.toml", "signoff/srt_top.bumps.toml"]
 design = "design.json"
+patience = 4
 
 [files]
 synth = "build/srt_top/synth/synth.v"
+def = "build/srt_top/final.def"
+gds = "build/srt_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -15,6 +18,7 @@ sdc = ["constraints/srt_top_shift.sdc"]
 [[macro]]
 name = "srt_tile"
 lef = "build/srt_tile/views/srt_tile.lef"
+gds = "build/srt_tile/final.gds"
 lib = { slow = "build/srt_tile/views/srt_tile_SS.lib", typical = "build/srt_tile/views/srt_tile_TT.lib", fast = "build/srt_tile/views/srt_tile_FF.lib" }
 
 [[timing.port]]
@@ -61,6 +65,46 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[timing.offset]]
+name = ["g_region[*].u_input_port.*", "u_output_port.*"]
+reason = "the object port registers are clocked 60 ps before the mean and the result registers 30 ps after it, so that the inputs and outputs meet hold at a minimum delay of 0 under 5% derates on a tree of about 390 ps"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.threshold", "u_apb_regs.mask"]
+reason = "each configuration bit passes its own two-stage synchronizer into clk_core, and the core takes a whole register only when three successive samples agree"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_crossing.status"]
+reason = "each sticky STATUS bit is read in clk_apb through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.clear_toggle"]
+reason = "the STATUS clear toggle passes a two-stage synchronizer into clk_core, and an edge register there detects each write"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.clear_mask"]
+to = ["u_status_crossing.status"]
+gated_by = ["u_status_crossing.u_toggle_sync.data_out"]
+reason = "the clear mask is loaded together with the toggle flip and held in clk_apb, and the core reads it only on the toggle edge that its synchronizer delivers, at least one core period after the mask settled"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_tree.u_reset_sync.first_stage_n"]
+modes = ["func"]
+reason = "the asynchronous core reset enters through a two-flop reset synchronizer in clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_apb_n"]
+to = ["u_apb_reset_sync.first_stage_n"]
+modes = ["func"]
+reason = "the asynchronous register interface reset enters through a two-flop reset synchronizer in clk_apb"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -302,6 +302,36 @@ foreach {pattern x} $merge_units {
   }
   pack_registers [lsort -integer -index 1 $requests] [rows_between [expr {$first_y - 5.0}] [expr {$first_y + $rows_needed * $row_height + 5.0}]] 1
 }
+# level-3 input stages, if the spine has them: the part of the path after the stage also holds
+# level 3's compare logic, so each stage stands 70% of the way from its level-2 unit to level 3
+set level3_x [lindex $merge_units end]
+for {set pair 0} {$pair < 2} {incr pair} {
+  set level2_x [lindex $merge_units [expr {9 + 2 * $pair}]]
+  set x [expr {$level2_x + 0.7 * ($level3_x - $level2_x)}]
+  set members {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match "u_merge_tree.g_level2\\\[$pair\\\].u_spine.*" $name] && [[$inst getMaster] isSequential]} {
+      lappend members [list $name $inst]
+    }
+  }
+  if {![llength $members]} {
+    continue
+  }
+  set members [lsort -dictionary -index 0 $members]
+  set rows_needed [expr {([llength $members] + $per_row - 1) / $per_row}]
+  set first_y [expr {$spine_middle - $rows_needed * $row_height / 2}]
+  set requests {}
+  set index 0
+  foreach member $members {
+    set target_x [expr {$x - $block_width / 2 + ($index % $per_row + 0.5) * $register_pitch}]
+    set target_y [expr {$first_y + ($index / $per_row + 0.5) * $row_height}]
+    lappend requests [list [lindex $member 1] [ord::microns_to_dbu $target_x] [ord::microns_to_dbu $target_y]]
+    incr index
+  }
+  pack_registers [lsort -integer -index 1 $requests] [rows_between [expr {$first_y - 5.0}] [expr {$first_y + $rows_needed * $row_height + 5.0}]] 1
+  puts "level-3 input stage $pair: [llength $members] registers at x $x um"
+}
 puts "anchored [llength $anchored] port, tile and merge registers"
 
 # a first placement for the chain order, then the timed placement

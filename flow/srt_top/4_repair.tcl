@@ -6,6 +6,32 @@ read_sdc $::env(FLOW_SDC)
 set_layout_rules
 set_thread_count 4
 
+# Inputs that meet logic before any register get a buffer at the pin, as every port that
+# switches must. Repair would take a lone buffer out again, so it is held.
+set block [ord::get_db_block]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![$master isBlock]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name port_buffer_$name -net_name port_$name]
+    set_dont_touch [get_full_name $buffer]
+    incr buffered
+  }
+}
+puts "port buffers: $buffered inputs"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
