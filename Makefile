@@ -78,7 +78,8 @@ include flow/srt_tile.mk
 # checks that CI runs; each leaves a line in build/check and never stops the others
 comma := ,
 CHECKS = function_srt_tile function_srt_top sim_srt_tile sim_srt_top \
-	early_srt_tile early_srt_top floorplan_srt_tile floorplan_srt_top equiv_srt_tile equiv_srt_top
+	early_srt_tile early_srt_top floorplan_srt_tile floorplan_srt_top equiv_srt_tile equiv_srt_top \
+	routed_srt_tile routed_srt_top
 check_step = mkdir -p build/check && start=$$(date +%s) && \
 	if $(2) > build/check/$(1).log 2>&1; then verdict=pass; else verdict=FAIL; fi && \
 	printf '%-5s %-20s %5d s  build/check/%s.log\n' $$verdict $(1) $$(( $$(date +%s) - start )) $(1) \
@@ -118,3 +119,9 @@ check_floorplan_srt_top: check_early_srt_top
 runs/%_placed.png: build/%/5_detail.png
 	convert $< -resize 900x $@
 pictures: tile_picture top_picture runs/srt_tile_placed.png runs/srt_top_placed.png
+
+# the routed levels, after the equivalence proofs have built them
+check_routed_srt_tile: check_equiv_srt_tile
+	@$(call check_step,routed_srt_tile,$(MAKE) --no-print-directory check_routed_tile)
+check_routed_srt_top: check_equiv_srt_top
+	@$(call check_step,routed_srt_top,$(MAKE) --no-print-directory check_routed_top)

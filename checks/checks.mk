@@ -30,3 +30,18 @@ check_floorplan_faults_tile:
 check_floorplan_faults_top:
 	@$(call floorplan_run,srt_top) || true
 	@checks/faults/run.sh srt_top $(FLOW_TOP_LAYER_srt_top) $(FLOORPLAN_FAULTS_srt_top)
+
+# the routed level: router markers, extracted slack, unrouted nets and loose supply pins
+check_routed_tile:
+	@python3 checks/routed.py srt_tile
+check_routed_top:
+	@python3 checks/routed.py srt_top
+
+# a damaged copy of the routed tile, which the check must fail
+check_routed_fault:
+	@rm -rf build/checks/routed_fault && mkdir -p build/checks/routed_fault
+	@cp build/srt_tile/final.def build/srt_tile/final.drc.rpt build/srt_tile/8_eco.log build/checks/routed_fault/
+	@FAULT_BUILD=build/checks/routed_fault openroad -exit -no_splash checks/faults/routed_open.tcl > build/checks/routed_fault/damage.log 2>&1
+	@if ROUTED_BUILD=build/checks/routed_fault python3 checks/routed.py srt_tile > build/checks/routed_fault/check.log 2>&1; then \
+	  echo "routed check passed a damaged layout"; exit 1; fi
+	@grep '^FAIL' build/checks/routed_fault/check.log
