@@ -15,10 +15,13 @@ top-p1      srt_top   df28b02   placement        +17.5     0        -10.8     0 
 tile-p2     srt_tile  cb6ce06   placement        +46.4     0        -10.6     0         n/a    3,499        20,776
 top-p2      srt_top   cb6ce06   placement        -0.1      -0.1     -10.8     0         n/a    59,148       74,282
 tile-r1     srt_tile  8702496   GDS, sign-off    +31.8     0        +9.6      0         0      3,699        23,287
+top-r1      srt_top   7b6e539   GDS              +15.5     0        +5.2      0         0      n/a          316,682
 ==========  ========  ========  ===============  ========  =======  ========  ========  =====  ===========  ======
 
-DRC is n/a until detailed routing. Records:
+DRC is n/a until detailed routing. The cells of top-r1 count every component of its DEF, fill and
+taps included, since its placed area was not kept. Records:
 
 - ``synthesis.rst``: first synthesis of both levels, cell counts, and the split of the merge unit.
 - ``placement.rst``: first placements of both levels, the tile outline after the scan swap.
 - ``tile_signoff.rst``: the routed tile and its whole sign-off run.
+- ``top_routed.rst``: the routed top, its clock tree and the CI gate on routed levels.
