@@ -49,4 +49,4 @@ holds each routed level to no router marker, no negative extracted slack, no sig
 and no supply pin on no net (``checks/routed.py``), unless ``signoff/pending`` lists the item. A
 damaged copy of the routed tile, with one net's wires removed and one marker added, fails on both
 items.
-Picture: srt_top_routed.png.
+Picture: ``srt_top_routed.png``.
