@@ -25,3 +25,4 @@ taps included, since its placed area was not kept. Records:
 - ``placement.rst``: first placements of both levels, the tile outline after the scan swap.
 - ``tile_signoff.rst``: the routed tile and its whole sign-off run.
 - ``top_routed.rst``: the routed top, its clock tree and the CI gate on routed levels.
+- ``top_signoff.rst``: the top's first whole sign-off run, its four failing checks and their causes.
