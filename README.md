@@ -7,39 +7,52 @@ a central spine filters the objects by an APB-programmed threshold and mask and 
 lists into the global top eight. There are no macros. The specification is `doc/plan.rst`, and every
 port and register is in `doc/interface.rst`.
 
-![placed top](runs/srt_top_placed.png)
+![routed top](runs/srt_top_routed.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at full size on the planned
-floorplans. Clock trees, routing, GDS and the whole sign-off run are the next work.
+The design is **not signed off**. The tile is signed off at its own level (`SIGNOFF PASS srt_tile`, run
+tile-r1). The top is routed to GDS with the tile's GDS merged in. Its first whole sign-off run ends in
+`SIGNOFF FAIL srt_top` with 26 checks passing and four open, each listed in `signoff/pending` and
+described in `runs/top_signoff.rst`. Open work is listed at the end of this page.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 740.7 ps | tile +46.4 ps, top -0.1 ps worst slack as placed, ideal clocks | tile-p2, top-p2, cb6ce06 |
-| event rate | 4 cycles per event | 4.00 (tile and top workload runs) | sign-off bench, f57d0cf, 4b479d5 |
-| tile latency | 6 cycles | 5 | sign-off bench, f57d0cf |
-| tile cells | estimate 38,000 | 19,009 synthesized, 20,776 placed (N = 32, the largest legal N) | tile-p2, 3f75f86 |
-| top cells | estimate 30,000 | 46,791 synthesized | synthesis, 4b479d5 |
-| SLVT share | 25% per level | tile 13.1%, top 7.5% as placed | tile-p2, top-p2 |
-| tile outline | 2:1, 60% at start | 108.0 x 54.0 um, 59.5% | tile-p2 |
-| top channels | 10 um | 9.94 um widest | top-p2, floorplan check |
-| IR drop | top 1.8%, tile 0.6% at 1.0x peak power | not measured yet (placement estimate only) | |
-| coverage | 90% lines and branches | tile 100% | tile bench |
-| mutants | 26 of 30 and 14 of 20 | tile 30 of 30 and 20 of 20 | tile bench |
+| tile sign-off | SIGNOFF PASS | PASS, 27 of 27 checks | tile-r1, 8702496 |
+| core clock at SS, 0.63 V, 100 C | 740.7 ps | setup slack tile +31.8 ps, top +58.8 ps (sign-off) | tile-r1, top sign-off run |
+| hold at FF | 0 ps | tile +9.6 ps, top +4.1 ps (sign-off) | tile-r1, top sign-off run |
+| top sign-off | SIGNOFF PASS | FAIL: drop not computed, 2 DRC rules, 7 ports unbuffered, no record row | top sign-off run |
+| event rate | 4 cycles per event | 4.00 at both levels | sign-off bench |
+| tile latency | 6 cycles | 5 | sign-off bench |
+| tile cells | estimate 38,000 | 19,009 synthesized, 23,287 routed (N = 32, the largest legal N) | tile-r1 |
+| top cells | estimate 30,000 | 46,791 synthesized, 91,363 routed; 198,809 at all levels | top sign-off run |
+| SLVT share | 25% per level | tile 10.8% routed, top 7.5% placed | tile-r1, top-p2 |
+| tile outline | 2:1, 60% at start | 108.0 x 54.0 um, 59.5% at start, 66.5% routed | tile-r1 |
+| top outline, channels | 10 um channels | 485.784 x 231.12 um, widest channel 9.94 um | top-p2, floorplan check |
+| tile IR drop | 0.6% at 1.0x power | 0.46% (VSS), 0.38% (VDD) | tile-r1 |
+| top IR drop | 1.8% at 1.0x power | not computed: the feed points miss the M9 straps | top sign-off run |
+| flat IR per tile instance | 3% at 1.25x power | not measured yet (needs the top's drop) | |
+| clock skew, spine to tile | | 5.7 ps at most at SS | top-r1 |
+| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage |
+| mutants | 26 of 30 and 14 of 20 | tile 30 and 20, top 29 and 19 | sign-off mutants |
+| equivalence of the final netlists | proved | both levels proved, the tile as a black box at the top | make check |
 
 Run names refer to `runs/README.rst`.
 
 ## Building
 
-The test command is `make check`. It runs sign-off's source checks and mutants at both levels, the
-project's own simulations, both layouts through detailed placement with sign-off's early checks, and the
-floorplan and scan check, and ends with a count of passed and failed steps.
+The test command is `make check`. It runs sign-off's source checks, coverage and mutants at both levels,
+the project's own simulations, both layouts through detailed routing with sign-off's early checks on the
+placed databases, the floorplan and scan check, the equivalence proof of each final netlist against the
+RTL, and a check of each routed level for router markers, negative slack, unrouted nets and loose
+supply pins. It ends with a count of passed and failed steps and took about 40 minutes on 15 cores.
 
 | target | result |
 |---|---|
 | `make synth` | netlists of both levels |
 | `make tile_place`, `make top_place` | placed databases and DEFs under `build/` |
+| `make tile_final`, `make top_final` | routed databases, DEFs, GDS and pictures |
+| `make equiv_tile`, `make equiv_top` | equivalence proofs of the final netlists |
 | `make tile_views` | the tile's abstract LEF and a Liberty view per corner |
 | `make tile_report`, `make top_report` | placed timing, SLVT share and trial global route |
 | `make pictures` | the layout pictures under `runs/` |
@@ -70,3 +83,15 @@ platforms.
 | `doc/` | specification, interface, integration notes, design review, test plan |
 | `runs/` | run table, run records and layout pictures |
 | `tools/` | everything that names the machine tools |
+
+## Open items
+
+- The top's four failing sign-off checks (`signoff/pending`): the drop, which needs feed points on the
+  routed M9 straps, the M9 width and V6 spacing rules of the deck, buffers on seven ports, and the
+  record row. With the drop, the flat IR drop per tile instance at 1.25 times the peak power.
+- `make signoff`, one target that rebuilds every level from a clean checkout and runs the command and
+  the project's own scripts, is not written yet. The own scripts (scan shift through every chain,
+  four-state reset runs, flat timing, flat IR, clock figures) are run by hand so far.
+- The arrival spread inside each configuration register on the routed top, which the crossing's
+  three-sample rule needs under two core periods, is not measured yet.
+- RTL freeze is not declared.
