@@ -18,6 +18,7 @@ help:
 	@echo "top_picture      picture of the placed top"
 	@echo "top_early        sign-off's early checks on the placed top"
 	@echo "check            every check that CI runs, with a closing count"
+	@echo "signoff          both levels rebuilt to GDS, their whole sign-off runs and the own scripts"
 
 include tools/tools.mk
 -include tools/sim_tile.mk
@@ -74,6 +75,7 @@ include flow/srt_tile.mk
 -include tools/equiv.mk
 
 -include checks/checks.mk
+-include checks/signoff.mk
 
 # checks that CI runs; each leaves a line in build/check and never stops the others
 comma := ,
@@ -125,3 +127,13 @@ check_routed_srt_tile: check_equiv_srt_tile
 	@$(call check_step,routed_srt_tile,$(MAKE) --no-print-directory check_routed_tile)
 check_routed_srt_top: check_equiv_srt_top
 	@$(call check_step,routed_srt_top,$(MAKE) --no-print-directory check_routed_top)
+
+# every level from the sources to GDS, ECO stages included, its whole sign-off run, then the
+# project's own scripts on the results; one whole sign-off runs at a time
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory tile_final tile_views
+	signoff run signoff/srt_tile.toml --out build/signoff/srt_tile
+	$(MAKE) --no-print-directory top_final
+	signoff run signoff/srt_top.toml --out build/signoff/srt_top
+	$(MAKE) --no-print-directory own_signoff
