@@ -70,7 +70,7 @@ and C2 from the second. A run marked planned does not exist yet.
      - The crossing paths are bounded by ``set_max_delay -ignore_clock_latency`` under one core period,
        the synchronizers are placed together, and whole registers are compared (three samples since
        C1).
-     - top run config, sign-off's crossing check (planned)
+     - top run config, sign-off's crossing check (passes on the routed top)
    * - D8
      - The port stages entered reset last. With one reset chain, the west-edge registers accepted beats
        for several cycles after the tiles were already in reset.
@@ -95,8 +95,8 @@ and C2 from the second. A run marked planned does not exist yet.
        mesh on thin M9 read 1.3% to 2.7%.
      - minor
      - Top 1.8% and tile 0.6% of the 2.4% available at 1.0 times the power.
-     - sign-off's IR check at both levels (planned), the flat analysis per tile instance at 1.25 times
-       the power (planned)
+     - sign-off's IR check (tile 0.46% against 0.6%; top planned, its first run could not compute the
+       drop), the flat analysis per tile instance at 1.25 times the power (planned)
    * - D12
      - Balancing the top tree to the tile's timing view added about 25 ps of skew. The view added the
        clock port's driving cell to every arc, which gave about 16 ps hold misses on 4,440 boundary
@@ -104,7 +104,8 @@ and C2 from the second. A run marked planned does not exist yet.
      - minor
      - Views written without ``set_driving_cell``, one corner per session, and the top tree balanced to
        the measured insertion delay.
-     - flat timing across both levels at the fast corner (planned)
+     - flat timing across both levels at the fast corner (``make flat_timing``: worst hold +4.1 ps,
+       worst hold across the tile boundary +15.9 ps)
    * - C1
      - The configuration crossing could still pass a mixed value. Launch and capture clock skew, which no
        constraint bounds, can spread the arrival of one register's bits over more than one core period.

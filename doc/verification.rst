@@ -117,20 +117,38 @@ The project's own checks
 
 These cover what sign-off does not measure. A check that cannot run fails.
 
-=====================================  ============================================  ==========
-check                                  what it holds                                 state
-=====================================  ============================================  ==========
-floorplan check                        utilization, keep-outs, pin sides and order,  in CI
-                                       tile orientations, scan chains, routing
-                                       layers of the placed design and the flow
-cell count                             cells and SLVT share (at most 25%) per level  in the
-                                                                                     flow
-four-state reset run                   no control output unknown after reset, from   tile done,
-                                       random register contents                      top planned
-scan shift simulation                  a pattern through every chain at both         planned
-                                       levels
-flat timing                            setup and hold across both levels with        planned
-                                       extracted parasitics, fast and slow corners
-flat IR analysis                       drop of the top mesh and each tile instance   planned
-                                       added, at 1.25 times the workload power
-=====================================  ============================================  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - check
+     - what it holds
+     - state
+   * - floorplan check (``make check_floorplan_tile``, ``_top``)
+     - utilization, keep-outs, pin sides and order, tile orientations, scan chains, routing layers of
+       the placed design and the flow
+     - in CI, both levels pass
+   * - routed check (``make check_routed_tile``, ``_top``)
+     - router markers on the final database, extracted slack, unrouted nets, loose supply pins
+     - in CI, both levels pass
+   * - cell count
+     - cells and SLVT share (at most 25%) per level
+     - in the flow
+   * - four-state reset runs (``make known_reset_tile``, ``_top``)
+     - no control output unknown after reset, from an all-X start, on the RTL and the final netlists
+     - both levels pass
+   * - scan shift simulation (``make scan_flush_tile``, ``_top``)
+     - a pattern through every chain of both final netlists, with the chain's length and polarity
+     - both levels pass
+   * - flat timing (``make flat_timing``)
+     - setup and hold across both levels with extracted parasitics, both modes, SS and FF
+     - passes, worst setup +31.8 ps, worst hold +4.1 ps
+   * - flat IR analysis (``make flat_ir``)
+     - drop of the top mesh and each tile instance added, at 1.25 times the workload power
+     - cannot run until sign-off computes the top's drop
+   * - clock figures (``make clock_figures_tile``, ``_top``)
+     - insertion delay, skew and utilization per level, reported only
+     - runs
+
+Each check prints a line per item and a closing count, fails when an input is missing, and was seen
+to fail on a damaged copy of its input (``checks/faults/``).

@@ -36,6 +36,8 @@ described in `runs/top_signoff.rst`. Open work is listed at the end of this page
 | coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | tile 30 and 20, top 29 and 19 | sign-off mutants |
 | equivalence of the final netlists | proved | both levels proved, the tile as a black box at the top | make check |
+| flat timing across the hierarchy | no negative slack | worst setup +31.8 ps, worst hold +4.1 ps (48 items pass) | `make flat_timing` on the routed layouts |
+| scan shift through every chain | every chain | tile 4 chains, top 45 chains pass | `make scan_flush_tile`, `scan_flush_top` |
 
 Run names refer to `runs/README.rst`.
 
@@ -89,9 +91,9 @@ platforms.
 - The top's four failing sign-off checks (`signoff/pending`): the drop, which needs feed points on the
   routed M9 straps, the M9 width and V6 spacing rules of the deck, buffers on seven ports, and the
   record row. With the drop, the flat IR drop per tile instance at 1.25 times the peak power.
-- `make signoff`, one target that rebuilds every level from a clean checkout and runs the command and
-  the project's own scripts, is not written yet. The own scripts (scan shift through every chain,
-  four-state reset runs, flat timing, flat IR, clock figures) are run by hand so far.
+- `make signoff` rebuilds both levels to GDS, runs both whole sign-off runs and then the project's own
+  scripts (`checks/signoff.mk`). It has not yet run end to end in one go: the tile's and the top's
+  sign-off runs and the own scripts were run one by one on the same layouts.
 - The arrival spread inside each configuration register on the routed top, which the crossing's
   three-sample rule needs under two core periods, is not measured yet.
 - RTL freeze is not declared.
