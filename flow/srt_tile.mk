@@ -1,5 +1,5 @@
 .PHONY: tile_floorplan tile_grid tile_global tile_repair tile_place tile_cts tile_route tile_eco \
-	tile_final tile_gds tile_report tile_views tile_picture tile_early
+	tile_final tile_gds tile_report tile_views tile_picture tile_early tile_pins
 
 # placement
 $(eval $(call layout_stage,srt_tile,1_floorplan,build/srt_tile/synth/synth.v,flow/srt_tile/pins.tcl flow/srt_tile/straps.tcl flow/common/scan_swap.tcl))
@@ -71,3 +71,8 @@ tile_picture: build/srt_tile/5_detail.png
 # sign-off's early checks, on the placed DEF
 tile_early: build/srt_tile/5_detail.def
 	signoff run signoff/srt_tile.toml --early $<
+
+# pin order of the routed tile, kept under runs/ for integration
+runs/srt_tile_pins.txt: build/srt_tile/final.def flow/srt_tile/pin_order.py
+	python3 flow/srt_tile/pin_order.py $< $@
+tile_pins: runs/srt_tile_pins.txt

@@ -18,7 +18,8 @@ tile-r1     srt_tile  8702496   GDS, sign-off    +31.8     0        +9.6      0 
 top-r1      srt_top   7b6e539   GDS              +15.5     0        +5.2      0         0      n/a          316,682
 ==========  ========  ========  ===============  ========  =======  ========  ========  =====  ===========  ======
 
-DRC is n/a until detailed routing. The cells of top-r1 count every component of its DEF, fill and
+RTL freeze: commit 4b479d5, with 100% line and branch coverage at both levels. DRC is n/a until
+detailed routing. The cells of top-r1 count every component of its DEF, fill and
 taps included, since its placed area was not kept. Records:
 
 - ``synthesis.rst``: first synthesis of both levels, cell counts, and the split of the merge unit.

@@ -86,6 +86,12 @@ platforms.
 | `runs/` | run table, run records and layout pictures |
 | `tools/` | everything that names the machine tools |
 
+## RTL freeze
+
+The RTL is frozen at commit 4b479d5, the last change to `rtl/` (one level-3 spine register). Both
+benches cover 100% of its lines and branches. A later RTL change needs a reason from a report, a review
+or a failing test, named in its commit.
+
 ## Open items
 
 - The top's four failing sign-off checks (`signoff/pending`): the drop, which needs feed points on the
@@ -96,4 +102,3 @@ platforms.
   sign-off runs and the own scripts were run one by one on the same layouts.
 - The arrival spread inside each configuration register on the routed top, which the crossing's
   three-sample rule needs under two core periods, is not measured yet.
-- RTL freeze is not declared.
