@@ -456,15 +456,47 @@ reports the sum at every tile instance at 1.25 times that power.
 Budgets
 -------
 
-============================  ==============================================  ================================
-item                          planned                                         measured by
-============================  ==============================================  ================================
-tile cells at N = 32          about 21,000 (limit 76,000)                     synthesis of the tile
-top cells                     about 38,000 (limit 60,000)                     synthesis of the top
-tile outline                  109.08 x 54.54 um at 60%                        tile floorplan
-spine height                  122.04 um                                       first global route of the top
-top outline                   489.456 x 233.28 um                             top floorplan
-core cycle                    740.7 ps with 22 ps uncertainty, 5% derate      placed and routed timing at SS
-SLVT cells                    at most 25% at each level                       the project's cell count
-static drop at 1.0x power     top 1.8%, tile 0.6%                             sign-off and the flat analysis
-============================  ==============================================  ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 22 30
+
+   * - item
+     - planned
+     - measured by
+     - as built
+   * - tile cells at N = 32
+     - about 21,000 (limit 76,000)
+     - synthesis of the tile
+     - 19,009 synthesized, 23,287 routed (tile-r1)
+   * - top cells
+     - about 38,000 (limit 60,000)
+     - synthesis of the top
+     - 46,791 with the two-stage merge and one level-3 spine register
+   * - tile outline
+     - 109.08 x 54.54 um at 60%
+     - tile floorplan
+     - 108.0 x 54.0 um at 59.5%, from the smaller netlist (tile-r1)
+   * - spine height
+     - 122.04 um
+     - first global route of the top
+     - 120.96 um, no overflow at global route (top-p2, top-r1)
+   * - top outline
+     - 489.456 x 233.28 um
+     - top floorplan
+     - 485.784 x 231.12 um (top-r1)
+   * - core cycle
+     - 740.7 ps with 22 ps uncertainty, 5% derate
+     - placed and routed timing at SS
+     - setup slack +31.8 ps tile, +58.8 ps top (sign-off)
+   * - SLVT cells
+     - at most 25% at each level
+     - the project's cell count
+     - 10.8% tile, 7.5% top as placed
+   * - static drop at 1.0x power
+     - top 1.8%, tile 0.6%
+     - sign-off and the flat analysis
+     - tile 0.46%, top not computed yet
+
+The level-2 unit of columns 0 and 1 stands over the channel between those columns, where the flow anchors
+its output register, not in column 1, and global routing still ended without overflow on the 120.96 um
+spine.
