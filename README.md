@@ -47,7 +47,8 @@ The test command is `make check`. It runs sign-off's source checks, coverage and
 the project's own simulations, both layouts through detailed routing with sign-off's early checks on the
 placed databases, the floorplan and scan check, the equivalence proof of each final netlist against the
 RTL, and a check of each routed level for router markers, negative slack, unrouted nets and loose
-supply pins. It ends with a count of passed and failed steps and took about 40 minutes on 15 cores.
+supply pins. It ends with a count of passed and failed steps. On a clean checkout at commit f199688 it
+passed 12 of 12 steps in 36 minutes on 15 cores.
 
 | target | result |
 |---|---|
