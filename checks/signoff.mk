@@ -1,5 +1,5 @@
 .PHONY: own_signoff own_signoff_tile own_faults_tile own_faults_top scan_flush_tile scan_flush_top \
-	known_reset_tile known_reset_top clock_figures_tile clock_figures_top flat_timing flat_timing_tile flat_ir
+	known_reset_tile known_reset_top clock_figures_tile clock_figures_top flat_timing flat_timing_tile flat_ir config_spread
 
 include tools/sim_netlist.mk
 
@@ -30,9 +30,13 @@ flat_timing_tile:
 flat_ir:
 	@python3 checks/flat_ir.py
 
+# arrival spread of each configuration register's bits at the core's synchronizers, routed top
+config_spread:
+	@python3 checks/config_spread.py
+
 # every script in turn, each with its log; the tile's alone while the top is not built
 OWN_CHECKS_TILE = scan_flush_tile known_reset_tile clock_figures_tile
-OWN_CHECKS = $(OWN_CHECKS_TILE) scan_flush_top known_reset_top clock_figures_top flat_timing flat_ir
+OWN_CHECKS = $(OWN_CHECKS_TILE) scan_flush_top known_reset_top clock_figures_top flat_timing flat_ir config_spread
 own_run = mkdir -p $(OWN_BUILD)/logs; passed=0; failed=0; \
 	for check in $(1); do \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check > $(OWN_BUILD)/logs/$$check.log 2>&1; then verdict=pass; passed=$$((passed + 1)); \

@@ -32,6 +32,8 @@ faults = {
                                     "--tile-parasitics", "{damaged}"], "flat_timing", "setup_func_SS"),
         ("tile_supply_drop", "build/signoff/srt_top/ir", ["checks/flat_ir.py", "--top", "{damaged}"],
          "flat_ir", r"g_region\[3\]\.u_tile_VDD"),
+        ("slow_config_bit", "build/signoff/srt_top/parasitics/SS.spef",
+         ["checks/config_spread.py", "--corners", "SS", "--parasitics", "{damaged}"], "config_spread", "mask_2_SS"),
     ],
 }
 
