@@ -23,22 +23,30 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width $strap7_width -pitch $strap7_pitch \
   -spacing [expr {$strap7_pitch / 2 - $strap7_width}] -offset $strap7_offset
 
-# M8 across, as wide as keeps the wide-metal spacing of 1 um
-set strap8_width 1.6
-set strap8_pitch 5.4
+# M8 across, as narrow straps close together. M8 carries the current across to the bump columns,
+# and the west band lies 50 um further from the first VSS column than from the first VDD column,
+# so its VSS drop sets the metal. Straps of 1.6 um need 1 um between them, and straps under 0.5 um
+# only 0.04 um, so the straps are 0.48 um wide and 0.06 um apart, and two in every three are VSS.
+# With a VDD and VSS pair every 5.4 um the west band's VSS drop read 2.3% against the top's 1.8%,
+# and with equal shares of 0.48 um straps 1.83%.
+set strap8_width 0.48
+set strap8_pitch 1.62
 add_pdn_stripe -grid top -layer M8 -width $strap8_width -pitch $strap8_pitch \
-  -spacing [expr {$strap8_pitch / 2 - $strap8_width}] -offset 1.35
+  -spacing [expr {$strap8_pitch / 3 - $strap8_width}] -offset 0.9 -nets {VDD VSS VSS}
 
-# M9 under the bump columns, one net per column
-set strap9_width 20.0
-add_pdn_stripe -grid top -layer M9 -width $strap9_width -pitch [expr {2 * $bump_pitch}] \
-  -spacing [expr {$bump_pitch - $strap9_width}] \
-  -offset [expr {$bump_x0 - $core_llx}]
+# M9 under the bump columns, one net per column. M9 may be at most 2 um wide, so each column is
+# a set of six straps 1.0 um apart within the 16 um of the bump's pad.
+set strap9_width 1.8
+foreach shift {-7.0 -4.2 -1.4 1.4 4.2 7.0} {
+  add_pdn_stripe -grid top -layer M9 -width $strap9_width -pitch [expr {2 * $bump_pitch}] \
+    -spacing [expr {$bump_pitch - $strap9_width}] \
+    -offset [expr {$bump_x0 + $shift - $core_llx}]
+}
 
-# vias above M6 take a wider cut pitch than the default arrays, which break
+# vias from M6 up take a wider cut pitch than the default arrays, which break
 # the spacing rules of V6 and V8
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

@@ -1,25 +1,28 @@
-# Each bump of the 50 um array is a feed point on the M9 strap of its net under it. A bump's
-# 16 um pad joins the strap over its whole footprint, so it is given as nine points 5 um apart.
+# Each bump of the 50 um array feeds the M9 straps of its net under its 16 um pad, at three
+# points 5 um apart along every strap that the pad covers.
 read_db $::env(FLOW_INPUT)
 source flow/srt_top/outline.tcl
 set block [ord::get_db_block]
+set pad 16.0
 
-proc on_strap {net x y} {
-  set x [ord::microns_to_dbu $x]
-  set y [ord::microns_to_dbu $y]
+proc straps_under {net x y} {
   set supply [$::block findNet $net]
   if {$supply eq "NULL"} {
     error "the database has no supply net $net"
   }
+  set low [ord::microns_to_dbu [expr {$x - $::pad / 2}]]
+  set high [ord::microns_to_dbu [expr {$x + $::pad / 2}]]
+  set y [ord::microns_to_dbu $y]
+  set centres {}
   foreach swire [$supply getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"
-          && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        return 1
+          && [$box xMin] >= $low && [$box xMax] <= $high && $y >= [$box yMin] && $y <= [$box yMax]} {
+        lappend centres [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       }
     }
   }
-  return 0
+  return [lsort -real -unique $centres]
 }
 
 set points [dict create VDD {} VSS {}]
@@ -28,14 +31,13 @@ for {set column 0} {$column < $bump_columns} {incr column} {
   for {set row 0} {$row < $bump_rows} {incr row} {
     set bump_x [expr {$bump_x0 + $column * $bump_pitch}]
     set bump_y [expr {$bump_y0 + $row * $bump_pitch}]
-    foreach dx {-5.0 0.0 5.0} {
+    set straps [straps_under $net $bump_x $bump_y]
+    if {![llength $straps]} {
+      error "no M9 strap of $net under the bump at $bump_x $bump_y"
+    }
+    foreach x $straps {
       foreach dy {-5.0 0.0 5.0} {
-        set x [format %.3f [expr {$bump_x + $dx}]]
-        set y [format %.3f [expr {$bump_y + $dy}]]
-        if {![on_strap $net $x $y]} {
-          error "feed point $x $y of $net is not on an M9 strap of $net"
-        }
-        dict lappend points $net "\[\"M9\", $x, $y\]"
+        dict lappend points $net [format {["M9", %.3f, %.3f]} $x [expr {$bump_y + $dy}]]
       }
     }
   }
