@@ -120,7 +120,10 @@ check_floorplan_srt_top: check_early_srt_top
 # pictures kept under runs/, made from the layout pictures
 runs/%_placed.png: build/%/5_detail.png
 	convert $< -resize 900x $@
-pictures: tile_picture top_picture runs/srt_tile_placed.png runs/srt_top_placed.png
+runs/%_routed.png: build/%/final.png
+	convert $< -resize 900x $@
+pictures: tile_picture top_picture runs/srt_tile_placed.png runs/srt_top_placed.png \
+	tile_final top_final runs/srt_tile_routed.png runs/srt_top_routed.png
 
 # the routed levels, after the equivalence proofs have built them
 check_routed_srt_tile: check_equiv_srt_tile

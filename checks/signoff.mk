@@ -1,5 +1,5 @@
 .PHONY: own_signoff own_signoff_tile own_faults_tile own_faults_top scan_flush_tile scan_flush_top \
-	known_reset_tile known_reset_top clock_figures_tile clock_figures_top flat_timing flat_timing_tile flat_ir config_spread
+	known_reset_tile known_reset_top clock_figures_tile clock_figures_top flat_timing flat_timing_tile flat_ir config_spread flat_ir_report
 
 include tools/sim_netlist.mk
 
@@ -29,6 +29,12 @@ flat_timing_tile:
 	@python3 checks/flat_timing.py --level srt_tile --folder $(OWN_BUILD)/srt_tile/flat_timing
 flat_ir:
 	@python3 checks/flat_ir.py
+
+# the drop per tile instance and rail, kept under runs/ with the run that it reads
+runs/srt_top_flat_ir.txt: FORCE
+	@{ echo "# printed by make flat_ir (checks/flat_ir.py) from the sign-off drop files of both levels"; \
+	  python3 checks/flat_ir.py; } > $@.new && mv $@.new $@ || { cat $@.new; rm -f $@.new; exit 1; }
+flat_ir_report: runs/srt_top_flat_ir.txt
 
 # arrival spread of each configuration register's bits at the core's synchronizers, routed top
 config_spread:
