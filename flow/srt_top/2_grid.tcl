@@ -35,9 +35,11 @@ add_pdn_stripe -grid top -layer M8 -width $strap8_width -pitch $strap8_pitch \
   -spacing [expr {$strap8_pitch / 3 - $strap8_width}] -offset 0.9 -nets {VDD VSS VSS}
 
 # M9 under the bump columns, one net per column. M9 may be at most 2 um wide, so each column is
-# a set of six straps 1.0 um apart within the 16 um of the bump's pad.
+# three straps of 1.8 um at 5.6 um pitch within the 16 um of the bump's pad. Six straps 1.0 um
+# apart were asked for at first, and the grid builder placed only these three, without a message;
+# its database is byte for byte the same with these three asked for.
 set strap9_width 1.8
-foreach shift {-7.0 -4.2 -1.4 1.4 4.2 7.0} {
+foreach shift {-7.0 -1.4 4.2} {
   add_pdn_stripe -grid top -layer M9 -width $strap9_width -pitch [expr {2 * $bump_pitch}] \
     -spacing [expr {$bump_pitch - $strap9_width}] \
     -offset [expr {$bump_x0 + $shift - $core_llx}]
