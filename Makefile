@@ -133,10 +133,39 @@ check_routed_srt_top: check_equiv_srt_top
 
 # every level from the sources to GDS, ECO stages included, its whole sign-off run, then the
 # project's own scripts on the results; one whole sign-off runs at a time
-.PHONY: signoff
+.PHONY: signoff handoff
 signoff:
 	$(MAKE) --no-print-directory tile_final tile_views
 	signoff run signoff/srt_tile.toml --out build/signoff/srt_tile
 	$(MAKE) --no-print-directory top_final
 	signoff run signoff/srt_top.toml --out build/signoff/srt_top
 	$(MAKE) --no-print-directory own_signoff
+
+# Hand-off views of both levels, collected under build/handoff: GDS, abstract LEF, Liberty per
+# corner (each written in a session of its own), the final netlists, parasitics and the constraints.
+HANDOFF = build/handoff
+$(HANDOFF)/srt_top/srt_top_%.lib: build/srt_top/final.odb build/srt_tile/views/srt_tile_%.lib flow/srt_top/view_liberty.tcl \
+		constraints/srt_top.sdc constraints/srt_top_view.sdc
+	@echo "srt_top view $*"
+	@mkdir -p $(@D)
+	@export FLOW_CORNER=$* FLOW_INPUT=build/srt_top/final.odb FLOW_OUTPUT=$(@D)/srt_top_$* FLOW_TOP_LAYER=M7; \
+	$(call run_logged,$(PNR) flow/srt_top/view_liberty.tcl,$(@D)/srt_top_$*.log)
+$(HANDOFF)/srt_top/srt_top.lef: build/srt_top/final.odb flow/srt_top/view_lef.tcl
+	@mkdir -p $(@D)
+	@export FLOW_INPUT=build/srt_top/final.odb FLOW_OUTPUT=$(@D)/srt_top; \
+	$(call run_logged,$(PNR) flow/srt_top/view_lef.tcl,$(@D)/srt_top_lef.log)
+$(HANDOFF)/%/parasitics.spef: build/%/final.odb flow/common/spef.tcl
+	@echo "$* parasitics"
+	@mkdir -p $(@D)
+	@export FLOW_INPUT=build/$*/final.odb FLOW_OUTPUT=$(@D)/parasitics FLOW_TOP_LAYER=$(FLOW_TOP_LAYER_$*); \
+	$(call run_logged,$(PNR) flow/common/spef.tcl,$(@D)/parasitics.log)
+handoff: top_final tile_views $(EQUIV_NETLIST_srt_tile) $(foreach corner,SS TT FF,$(HANDOFF)/srt_top/srt_top_$(corner).lib) \
+		$(HANDOFF)/srt_top/srt_top.lef $(HANDOFF)/srt_top/parasitics.spef $(HANDOFF)/srt_tile/parasitics.spef
+	@mkdir -p $(HANDOFF)/srt_top/constraints $(HANDOFF)/srt_tile
+	cp build/srt_top/final.gds $(HANDOFF)/srt_top/srt_top.gds
+	cp build/srt_top/final.v $(HANDOFF)/srt_top/srt_top.v
+	cp constraints/srt_top.sdc constraints/srt_top_func.sdc constraints/srt_top_shift.sdc $(HANDOFF)/srt_top/constraints/
+	cp build/srt_tile/final.gds $(HANDOFF)/srt_tile/srt_tile.gds
+	cp $(EQUIV_NETLIST_srt_tile) $(HANDOFF)/srt_tile/srt_tile.v
+	cp $(TILE_VIEWS) $(HANDOFF)/srt_tile/
+	@ls -l $(HANDOFF)/srt_top $(HANDOFF)/srt_tile

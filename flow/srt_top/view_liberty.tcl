@@ -1,0 +1,12 @@
+# One corner a session: with several loaded, every view takes the slow corner's clock to output.
+source flow/common/libraries.tcl
+read_libraries $::env(FLOW_CORNER)
+read_liberty build/srt_tile/views/srt_tile_$::env(FLOW_CORNER).lib
+read_db $::env(FLOW_INPUT)
+set_layout_rules
+extract_by_rules $platform/rcx_patterns.rules
+
+# the clocks are propagated through the routed trees
+set ::clock_tree_built 1
+read_sdc constraints/srt_top_view.sdc
+write_timing_model -library_name srt_top_$::env(FLOW_CORNER) -cell_name srt_top $::env(FLOW_OUTPUT).lib
