@@ -95,8 +95,9 @@ and C2 from the second. A run marked planned does not exist yet.
        mesh on thin M9 read 1.3% to 2.7%.
      - minor
      - Top 1.8% and tile 0.6% of the 2.4% available at 1.0 times the power.
-     - sign-off's IR check (tile 0.46% against 0.6%; top planned, its first run could not compute the
-       drop), the flat analysis per tile instance at 1.25 times the power (planned)
+     - sign-off's IR check (tile 0.46% against 0.6%, run tile-r1; top 1.54% against 1.8%, run top-r2),
+       the flat analysis per tile instance at 1.25 times the power (``make flat_ir``: worst 2.21% of
+       3%, run top-r2)
    * - D12
      - Balancing the top tree to the tile's timing view added about 25 ps of skew. The view added the
        clock port's driving cell to every arc, which gave about 16 ps hold misses on 4,440 boundary
@@ -115,7 +116,8 @@ and C2 from the second. A run marked planned does not exist yet.
        which holds while the spread stays under two core periods.
      - unit bench ``tests/units/srt_config_crossing_tb.sv`` (2,000 writes with each bit skewed by up
        to 1.9 core periods: no mixed value, against 36 with the two-sample rule), top run config,
-       measured spread on the routed top (planned)
+       measured spread on the routed top (``make config_spread``: at most 0.22 core periods at SS,
+       run top-r2)
    * - C2
      - An APB reset alone could erase sticky STATUS errors through the clear toggle. After an odd number
        of STATUS writes the reset returned the toggle to 0, and the core saw a toggle edge with the last

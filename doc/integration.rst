@@ -148,30 +148,41 @@ Power
 -----
 
 VDD and VSS bumps alternate column by column on a 50 um array centred on the block, ten columns at
-x = 19.76 + 50i um and five rows at y = 16.64 + 50j um (i = 0 to 9, j = 0 to 4). VDD bumps are on the
-even columns and VSS bumps on the odd ones, 25 of each. Each bump lands on the 12 um M9 strap of its
-net below it, and these straps are the block's supply pins. The block has one supply, with no power
+x = 17.92 + 50i um and five rows at y = 15.6 + 50j um (i = 0 to 9, j = 0 to 4). VDD bumps are on the
+even columns and VSS bumps on the odd ones, 25 of each. Each bump's 16 um pad lands on the three
+1.8 um M9 straps of its net below it, at the bump's x - 7.0, x - 1.4 and x + 4.2 um, and these straps
+are the block's supply pins. The block has one supply, with no power
 switches or level shifters.
 
-The block is planned at about 178 mW at the peak workload at the typical corner. Its static IR drop is
+The block draws 188.1 mW on the peak workload at the typical corner (sign-off, run top-r2; 178 mW was
+the planning figure). Its static IR drop is
 held to 1.8% of the supply in the top mesh and 0.6% inside each tile at that power, which together meet
-the 3% limit at 1.25 times the power. The chip's own drop to the bumps is not part of this budget.
+the 3% limit at 1.25 times the power. Measured: 1.39% (VDD) and 1.54% (VSS) in the top mesh (run
+top-r2), 0.46% inside the tile (run tile-r1), and at most 2.21% summed at a tile instance at 1.25 times
+the power (``runs/srt_top_flat_ir.txt``). The chip's own drop to the bumps is not part of this budget.
 
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` builds every view from a clean checkout and collects them under ``build/handoff/``,
+one folder per level.
 
 =====================  ==========================================================================
 view                   content
 =====================  ==========================================================================
 GDS                    the routed block with the eight tile instances merged in
 LEF                    abstract of ``srt_top`` (outline, pins, obstructions), and of ``srt_tile``
-Liberty                timing views of ``srt_top`` and ``srt_tile`` at the SS, TT and FF corners
+Liberty                timing views of ``srt_top`` and ``srt_tile`` at the SS, TT and FF corners,
+                       each written in a session of its own from the functional constraints without
+                       port drivers; the top's view leaves out the crossings' set_max_delay bounds,
+                       which the timing model cannot hold
 netlist                the routed Verilog netlist of each level, with the scan chains
-SPEF                   parasitics of each level at each corner
-SDC                    the block's constraints for the functional and the scan shift mode
+SPEF                   parasitics of each level; the kit has one set of extraction rules, which
+                       serves every corner, so there is one file per level
+SDC                    the block's constraints for the functional and the scan shift mode, read from
+                       the folder above ``constraints/``; they source the sign-off command's
+                       ``sdc.tcl`` for the port budgets at the mean clock arrival
 =====================  ==========================================================================
 
 The README lists the sign-off status of the release and the figures measured on it.

@@ -422,10 +422,11 @@ Power grid
 ----------
 
 VDD and VSS bumps alternate column by column on a 50 um array centred on the die, ten columns and five
-rows at x = 19.76 + 50i and y = 16.64 + 50j um (i = 0 to 9, j = 0 to 4). VDD is on the even columns.
-Each bump feeds the M9 strap under it. The top mesh has one 12 um M9 strap under each bump column, M8
-straps of 1.6 um across with a VDD and VSS pair every 5.4 um, and M7 straps of 0.544 um over spine and
-tiles with a pair every 10.8 um. M7 lands on the tiles' M6 supply pins and, in the spine, stacks down to
+rows at x = 17.92 + 50i and y = 15.6 + 50j um (i = 0 to 9, j = 0 to 4). VDD is on the even columns.
+Each bump feeds the M9 straps of its net under its 16 um pad. M9 may be at most 2 um wide, so the top
+mesh has three M9 straps of 1.8 um at 5.6 um pitch under each bump column (at the bump's x - 7.0,
+x - 1.4 and x + 4.2 um), M8 straps of 0.48 um across at a pitch of 0.54 um with two in three on VSS,
+and M7 straps of 0.544 um over spine and tiles with a pair every 10.8 um. M7 lands on the tiles' M6 supply pins and, in the spine, stacks down to
 the M2 rails. No M4 or M6 strap runs along the spine, so its horizontal tracks are left to the buses.
 
 The requirement is a static drop of at most 3% of the supply per rail at 1.25 times the peak workload's
@@ -449,7 +450,10 @@ sum at the worst tile                          11.7 mV (1.7%)    16.8 mV (2.4%)
 
 Most of the top's drop is horizontal, because VDD bump columns are 100 um apart and M8 carries the
 current between them. M8 is limited to 2 um per strap, so the pitch is halved rather than the width
-raised. The workload's power from sign-off replaces the planning figure, and the project's flat analysis
+raised. As built, M8 is narrow straps close together, with two in three on VSS, since the west band
+lies 50 um further from its first VSS column than from its first VDD column; with a VDD and VSS pair
+every 5.4 um the west band's VSS drop read 2.3%. Sign-off's drop on the routed top (run top-r2) is
+1.39% on VDD and 1.54% on VSS. The workload's power from sign-off replaces the planning figure, and the project's flat analysis
 reports the sum at every tile instance at 1.25 times that power.
 
 

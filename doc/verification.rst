@@ -142,10 +142,18 @@ These cover what sign-off does not measure. A check that cannot run fails.
      - both levels pass
    * - flat timing (``make flat_timing``)
      - setup and hold across both levels with extracted parasitics, both modes, SS and FF
-     - passes, worst setup +31.8 ps, worst hold +4.1 ps
+     - passes, worst setup +31.8 ps (inside a tile, SS), worst hold +5.3 ps (FF), worst hold across
+       the tile boundary +11.9 ps, run top-r2 (48 items)
    * - flat IR analysis (``make flat_ir``)
-     - drop of the top mesh and each tile instance added, at 1.25 times the workload power
-     - cannot run until sign-off computes the top's drop
+     - drop of the top mesh at each tile instance's supply pins and the tile's own worst drop added,
+       at 1.25 times the workload power, per instance and rail (at most 3%)
+     - passes, worst 2.21% (``g_region[1].u_tile``, VDD), run top-r2; the report per instance is
+       ``runs/srt_top_flat_ir.txt``
+   * - configuration spread (``make config_spread``)
+     - spread of each configuration register's bit arrivals at the core's first synchronizer stage,
+       against clk_core's insertion at each flip-flop, at SS and FF; at most 1.9 core periods, the
+       skew that the crossing's unit bench covers
+     - passes, widest 0.22 core periods (161.7 ps, mask of region 0, SS), run top-r2
    * - clock figures (``make clock_figures_tile``, ``_top``)
      - insertion delay, skew and utilization per level, reported only
      - runs

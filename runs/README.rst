@@ -16,14 +16,21 @@ tile-p2     srt_tile  cb6ce06   placement        +46.4     0        -10.6     0 
 top-p2      srt_top   cb6ce06   placement        -0.1      -0.1     -10.8     0         n/a    59,148       74,282
 tile-r1     srt_tile  8702496   GDS, sign-off    +31.8     0        +9.6      0         0      3,699        23,287
 top-r1      srt_top   7b6e539   GDS              +15.5     0        +5.2      0         0      n/a          316,682
+top-r2      srt_top   80a28a1   GDS, sign-off    +60.5     0        +5.3      0         0      13,642       88,375
 ==========  ========  ========  ===============  ========  =======  ========  ========  =====  ===========  ======
 
 RTL freeze: commit 4b479d5, with 100% line and branch coverage at both levels. DRC is n/a until
 detailed routing. The cells of top-r1 count every component of its DEF, fill and
-taps included, since its placed area was not kept. Records:
+taps included, since its placed area was not kept. The area and cells of top-r2 are sign-off's
+cell area (fill, decap and taps left out) and placed cells of the top alone. Records:
 
 - ``synthesis.rst``: first synthesis of both levels, cell counts, and the split of the merge unit.
 - ``placement.rst``: first placements of both levels, the tile outline after the scan swap.
 - ``tile_signoff.rst``: the routed tile and its whole sign-off run.
 - ``top_routed.rst``: the routed top, its clock tree and the CI gate on routed levels.
-- ``top_signoff.rst``: the top's first whole sign-off run, its four failing checks and their causes.
+- ``top_signoff.rst``: the top's two whole sign-off runs: the first with its four failing checks and
+  their causes, the second (top-r2) with SIGNOFF PASS, and the own scripts on its layout.
+- ``srt_top_flat_ir.txt``: the drop per tile instance and rail at 1.25 times the power, written by
+  ``make flat_ir_report`` from the sign-off drop files of runs tile-r1 and top-r2.
+- ``signoff.csv``: the figures of the passing whole runs tile-r1 and top-r2, written by sign-off's
+  ``--record``.

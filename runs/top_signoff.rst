@@ -1,5 +1,8 @@
-Top sign-off, first whole run
-=============================
+Top sign-off
+============
+
+First whole run (top-r1)
+------------------------
 
 The whole sign-off run of the routed top, on the signed-off tile, took 2 hours 40 minutes with four
 cores and ended in ``SIGNOFF FAIL srt_top``. Its layout was built before the last change to the top's
@@ -45,3 +48,58 @@ under each bump column in place of one 20 um strap, a cut pitch on the M6 to M7 
 V6 cuts 45 nm apart, a buffer on every switching port, and feed points generated again from the routed
 grid. The slowest parts of the run were the DRC windows (2.7 hours of the four cores' time) and the
 mutant runs. Hold at FF has 4.1 ps of margin.
+
+Second whole run (top-r2)
+-------------------------
+
+The layout of commit 80a28a1, whose grid has three M9 straps of 1.8 um under each bump column, M8 as
+0.48 um straps with two in three on VSS, a cut pitch of 0.078 um on the M2 to M7 connection, and
+feed points on every strap under each bump's pad. The repair stage's port buffers are in place. The
+run was ``signoff run signoff/srt_top.toml --record -j 11``, on the tile of run tile-r1, and took 98
+minutes. It ended in ``SIGNOFF PASS srt_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+faults, record`` (record: the figures were written to ``runs/signoff.csv``). A clean checkout of
+commit 632469e rebuilt both levels' final DEFs bit for bit the same as this run's.
+
+==========================  ==============================================================
+check                       first run's failure, and now
+==========================  ==============================================================
+ir                          ``drop/VDD: 1.3867 % (at most 1.8), 9.71 mV at g_region[1].u_tile``;
+                            ``drop/VSS: 1.544 % (at most 1.8), 10.8 mV`` at a hold buffer in the
+                            west band (1.377, 94.5), with 225 feed points per rail
+drc                         ``ran 236 of the die's 1176 windows``; no rule beyond the stock ones
+                            (M9.W.5 and V6.S.1-2-3 are gone); 1,345,946 stock markers not judged
+electrical                  13 of 13 items pass, ``port_buffers`` among them
+record                      15 figures written with ``--record``
+==========================  ==============================================================
+
+=============================  ===========
+figure                         measured
+=============================  ===========
+setup, func SS / TT / FF       +60.5 / +180.1 / +225.3 ps
+hold, func SS / TT / FF        +19.9 / +10.2 / +5.3 ps
+setup, shift SS                +414.3 ps
+clock insertion at SS          395 ps (clk_core), 162 ps (clk_apb)
+clock skew, all registers      86 ps
+port register skew             4.8 ps
+clock pin slew at TT           25.2 ps
+power on the workload, TT      188.1 mW (88.7 mW in the eight tiles)
+drop at 1.0x power             VDD 1.39%, VSS 1.54% (limit 1.8%)
+router markers, DRC rules      0, 0
+placed cells, top alone        88,375
+cells at all levels            198,809
+utilization                    54.7%
+die                            485.784 x 231.12 um, 112,274 um2
+=============================  ===========
+
+Own scripts on this layout (``make own_signoff``: 9 passed, 0 failed):
+
+- Flat timing, both levels with their extracted parasitics, func and shift at SS and FF, 48 items:
+  worst setup +31.8 ps inside a tile at SS, worst hold +5.3 ps at FF (into a scan input in the merge
+  tree), worst hold across the tile boundary +11.9 ps at FF.
+- Flat drop per tile instance at 1.25 times the power: worst 2.21% (``g_region[1].u_tile``, VDD:
+  top 1.39% and tile 0.38% at 1.0x) against 3%; every instance and rail is in
+  ``srt_top_flat_ir.txt``.
+- Configuration spread: the widest register spreads its bits' arrivals over 161.7 ps at SS (0.22 core
+  periods, the mask of region 0) and 93.4 ps at FF, against 1.9 periods (1,407 ps).
+- Scan shift through all 45 top chains and the 4 tile chains, four-state reset runs and clock figures
+  pass as before.
