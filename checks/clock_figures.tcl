@@ -67,6 +67,22 @@ if {$tile_area > 0} {
 }
 outcome [expr {$cell_area > 0}] utilization_$corner $figure "no placed cell"
 
+# SLVT share of this level's cells, fill, decap, taps and tiles left out: at most 25%
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master isBlock] || [regexp {^(DECAP|TAPCELL)} [$master getName]]} {
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+outcome [expr {$cells > 0 && $share <= 25.0}] slvt_share_$corner [format "%.1f%% (%d of %d cells)" $share $slvt $cells] "over 25%"
+
 # registers of this level, tiles left out
 proc own_registers {args} {
     lmap pin [all_registers -edge_triggered -clock_pins {*}$args] {

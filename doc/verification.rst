@@ -132,7 +132,7 @@ These cover what sign-off does not measure. A check that cannot run fails.
      - router markers on the final database, extracted slack, unrouted nets, loose supply pins
      - in CI, both levels pass
    * - cell count
-     - cells and SLVT share (at most 25%) per level
+     - cells and SLVT share per level at synthesis, which fails over 25%
      - in the flow
    * - four-state reset runs (``make known_reset_tile``, ``_top``)
      - no control output unknown after reset, from an all-X start, on the RTL and the final netlists
@@ -155,8 +155,10 @@ These cover what sign-off does not measure. A check that cannot run fails.
        skew that the crossing's unit bench covers
      - passes, widest 0.22 core periods (161.7 ps, mask of region 0, SS), run top-r2
    * - clock figures (``make clock_figures_tile``, ``_top``)
-     - insertion delay, skew and utilization per level, reported only
-     - runs
+     - SLVT share of each final layout (at most 25%); insertion delay, skew and utilization per level,
+       reported only
+     - passes: SLVT tile 10.8% (2,509 of 23,287 cells, run tile-r1), top 12.0% (10,563 of 88,375,
+       run top-r2)
 
 Each check prints a line per item and a closing count, fails when an input is missing, and was seen
 to fail on a damaged copy of its input (``checks/faults/``).
