@@ -27,7 +27,7 @@ What is still open is listed at the end of this page.
 | tile latency | 6 cycles | 5 | sign-off bench, tile-r1 |
 | tile cells | estimate 38,000 | 19,009 synthesized, 23,287 routed (N = 32, the largest legal N) | tile-r1 |
 | top cells | estimate 30,000 | 46,791 synthesized, 88,375 placed; 198,809 at all levels | top-r2 |
-| SLVT share | 25% per level | tile 10.8% routed, top 12.0% routed (10,563 of 88,375 cells) | tile-r1, top-r2 (final DEF) |
+| SLVT share | 25% per level | tile 10.8% routed, top 12.0% routed (10,563 of 88,375 cells) | `make clock_figures_tile`, `_top` on tile-r1 and top-r2 |
 | tile outline | 2:1, 60% at start | 108.0 x 54.0 um, 59.5% at start, 66.5% routed | tile-r1 |
 | top outline, channels | 10 um channels | 485.784 x 231.12 um, widest channel 9.94 um, 54.7% utilization | top-r2, floorplan check |
 | tile IR drop | 0.6% at 1.0x power | 0.46% (VSS), 0.38% (VDD) | tile-r1 |
@@ -51,8 +51,8 @@ The test command is `make check`. It runs sign-off's source checks, coverage and
 the project's own simulations, both layouts through detailed routing with sign-off's early checks on the
 placed databases, the floorplan and scan check, the equivalence proof of each final netlist against the
 RTL, and a check of each routed level for router markers, negative slack, unrouted nets and loose
-supply pins. It ends with a count of passed and failed steps. On a clean checkout at commit 632469e,
-with an empty HOME, it passed 12 of 12 steps in 36 minutes on 15 cores, and its final DEFs of both
+supply pins. It ends with a count of passed and failed steps. On a clean checkout at commit 624b3a6,
+with an empty HOME, it passed 12 of 12 steps in 30 minutes on 15 cores, and its final DEFs of both
 levels were byte for byte those of runs tile-r1 and top-r2.
 
 `make signoff` builds both levels to GDS, runs both whole sign-off runs and then the project's own
