@@ -103,3 +103,21 @@ Own scripts on this layout (``make own_signoff``: 9 passed, 0 failed):
   periods, the mask of region 0) and 93.4 ps at FF, against 1.9 periods (1,407 ps).
 - Scan shift through all 45 top chains and the 4 tile chains, four-state reset runs and clock figures
   pass as before.
+
+Worst flat paths on this layout, functional mode (lines of ``make flat_timing``, slack first, with the
+synthesized registers' name suffixes left out):
+
+::
+
+  setup_func_SS 31.8 ps, g_region[0].u_tile/buffer.g_partner[2].g_object[22].momentum_copy[2]/QN to
+      g_region[0].u_tile/compare.inner_count[67]/D
+  boundary_into_setup_func_SS 208.1 ps, u_reset_tree.tile_reset_n[7]/QN to
+      g_region[7].u_tile/select.out_data[73]/D
+  boundary_out_of_setup_func_SS 463.0 ps, g_region[7].u_tile/select.out_data[113]/QN to
+      g_region[7].u_capture.capture_data[113]/D
+  hold_func_FF 5.3 ps, u_merge_tree.g_level1[0].u_merge.merged_data[275]/QN to
+      u_merge_tree.g_level1[0].u_merge.merged_data[276]/SI
+  boundary_into_hold_func_FF 51.2 ps, g_region[1].u_filter.drive_data[167]/QN to
+      g_region[1].u_tile/beat_data[167]/D
+  boundary_out_of_hold_func_FF 11.9 ps, g_region[0].u_tile/select.out_data[227]/QN to
+      g_region[0].u_capture.capture_data[227]/D
