@@ -29,7 +29,7 @@ TILE_RUN = run_one() { log=$$1; label=$$2; shift 2; start=$$(date +%s.%N); "$$@"
   else printf 'FAIL  %-34s %6.1f s  %s\n' "$$label" $$seconds $$log; status=1; fi; }; status=0
 TILE_ARGS = args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(TILE_PERIOD_NS)"; name=$$(echo $$run | tr ',=' '__')
 
-.PHONY: tile-model tile-cases tile-cases-update tile-verilator tile-poppy tile-poppy-random tile-sizes tile-sim
+.PHONY: tile-model tile-cases tile-cases-update tile-verilator tile-poppy tile-poppy-random tile-random-starts tile-sizes tile-sim
 
 tile-model:
 	python3 model/srt_model.py
@@ -72,6 +72,7 @@ tile-poppy: $(TILE_SIM_DIR)/tile.f
 	done; exit $$status
 
 # the tile starts from random register and latch contents, then takes a minimum-length reset
+tile-random-starts: tile-poppy-random
 tile-poppy-random: $(TILE_SIM_DIR)/tile.f
 	@mkdir -p $(TILE_SIM_DIR)/logs
 	@$(TILE_RUN); for start in $(TILE_RANDOM_STARTS); do \
