@@ -101,7 +101,7 @@ check_function_%:
 
 # the project's own simulations: model, cases, four-state and random-start runs, other sizes
 check_sim_srt_tile:
-	@$(call check_step,sim_srt_tile,$(MAKE) --no-print-directory tile-model tile-cases tile-poppy-random tile-sizes)
+	@$(call check_step,sim_srt_tile,$(MAKE) --no-print-directory tile-model tile-cases tile-random-starts tile-sizes)
 check_sim_srt_top:
 	@$(call check_step,sim_srt_top,$(MAKE) --no-print-directory top-sim unit-crossing)
 
