@@ -28,3 +28,7 @@ max = 4.0
 [[goal]]
 figure = "bench_latency_cycles"    # FIGURE latency_cycles: last input beat at the port to sorted output at the port
 max = 6
+
+[[goal]]
+figure = "die_area_um2"            # outline at 60% starting utilization: 108.0 x 54.0 um, fixed at RTL freeze
+max = 5832

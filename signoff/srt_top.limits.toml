@@ -53,3 +53,7 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_event_cycles"      # FIGURE event_cycles: sustained cycles per event in the workload run
 max = 4.0
+
+[[goal]]
+figure = "die_area_um2"            # 485.784 x 231.12 um: two rows of tiles, channels of at most 10 um, spine; fixed at RTL freeze
+max = 112275
