@@ -18,7 +18,9 @@ help:
 	@echo "top_picture      picture of the placed top"
 	@echo "top_early        sign-off's early checks on the placed top"
 	@echo "check            every check that CI runs, with a closing count"
-	@echo "signoff          both levels rebuilt to GDS, their whole sign-off runs and the own scripts"
+	@echo "signoff          both levels rebuilt to GDS, their whole sign-off runs, the own scripts and the views"
+	@echo "signoff_tile     the tile rebuilt to GDS and its whole sign-off run, unless nothing it reads changed"
+	@echo "signoff_top      the same for the top, after the tile's"
 
 include tools/tools.mk
 -include tools/sim_tile.mk
@@ -132,17 +134,43 @@ check_routed_srt_top: check_equiv_srt_top
 	@$(call check_step,routed_srt_top,$(MAKE) --no-print-directory check_routed_top)
 
 # every level from the sources to GDS, ECO stages included, its whole sign-off run, then the
-# project's own scripts on the results; one whole sign-off runs at a time
-.PHONY: signoff handoff
-signoff:
+# project's own scripts on the results and the hand-off views. Each part resumes from saved results:
+# a sign-off run is redone only when the content of what it reads has changed, and only one whole
+# run goes at a time.
+.PHONY: signoff signoff_tile signoff_top handoff
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS ?= 11
+SIGNOFF_SOURCES = $(TOP_RTL) $(sort $(wildcard tb/*.sv tb/cells/*)) design.json $(wildcard designs/*.json)
+SIGNOFF_INPUTS_srt_tile = $(SIGNOFF_SOURCES) signoff/srt_tile.toml signoff/srt_tile.limits.toml \
+	$(wildcard constraints/srt_tile*.sdc) build/srt_tile/synth/synth.v build/srt_tile/final.def build/srt_tile/final.gds
+SIGNOFF_INPUTS_srt_top = $(SIGNOFF_SOURCES) signoff/srt_top.toml signoff/srt_top.limits.toml signoff/srt_top.bumps.toml \
+	$(wildcard constraints/srt_top*.sdc) build/srt_top/synth/synth.v build/srt_top/final.def build/srt_top/final.gds \
+	$(TILE_VIEWS) build/srt_tile/final.gds
+build/signoff/%.sum: FORCE
+	@$(call checksum,$(SIGNOFF_INPUTS_$*) $(wildcard signoff/pending))
+
+build/signoff/%/report.json: build/signoff/%.sum
+	@echo "$* whole sign-off run ($(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS))"
+	@mkdir -p build/logs
+	@start=$$(date +%s); status=0; \
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$* > build/logs/signoff_$*.log 2>&1 || status=$$?; \
+	echo "$* sign-off wall time $$(( $$(date +%s) - start )) s" | tee -a build/logs/signoff_$*.log; \
+	tail -n 1 build/logs/signoff_$*.log; \
+	if [ $$status -ne 0 ]; then grep -E '^(FAIL|OPEN)' build/logs/signoff_$*.log | head -20; rm -f $@; exit $$status; fi
+
+signoff_tile:
 	$(MAKE) --no-print-directory tile_final tile_views
-	signoff run signoff/srt_tile.toml --out build/signoff/srt_tile
+	$(MAKE) --no-print-directory build/signoff/srt_tile/report.json
+signoff_top: signoff_tile
 	$(MAKE) --no-print-directory top_final
-	signoff run signoff/srt_top.toml --out build/signoff/srt_top
+	$(MAKE) --no-print-directory build/signoff/srt_top/report.json
+signoff: signoff_top
 	$(MAKE) --no-print-directory own_signoff
+	$(MAKE) --no-print-directory handoff
 
 # Hand-off views of both levels, collected under build/handoff: GDS, abstract LEF, Liberty per
-# corner (each written in a session of its own), the final netlists, parasitics and the constraints.
+# corner (each written in a session of its own), the final netlists, parasitics, and the constraints
+# of each mode with every value written out.
 HANDOFF = build/handoff
 $(HANDOFF)/srt_top/srt_top_%.lib: build/srt_top/final.odb build/srt_tile/views/srt_tile_%.lib flow/srt_top/view_liberty.tcl \
 		constraints/srt_top.sdc constraints/srt_top_view.sdc
@@ -159,12 +187,21 @@ $(HANDOFF)/%/parasitics.spef: build/%/final.odb flow/common/spef.tcl
 	@mkdir -p $(@D)
 	@export FLOW_INPUT=build/$*/final.odb FLOW_OUTPUT=$(@D)/parasitics FLOW_TOP_LAYER=$(FLOW_TOP_LAYER_$*); \
 	$(call run_logged,$(PNR) flow/common/spef.tcl,$(@D)/parasitics.log)
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: build/$(1)/final.odb flow/common/handoff_sdc.tcl constraints/$(1).sdc constraints/$(1)_$(2).sdc
+	@echo "$(1) constraints $(2)"
+	@mkdir -p $$(@D)
+	@export FLOW_LEVEL=$(1) FLOW_MODE=$(2) FLOW_INPUT=build/$(1)/final.odb FLOW_OUTPUT=$$@; \
+	$$(call run_logged,$$(PNR) flow/common/handoff_sdc.tcl,$$(@D)/$(1)_$(2)_sdc.log)
+endef
+$(foreach level,srt_tile srt_top,$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode)))))
+HANDOFF_SDC = $(foreach level,srt_tile srt_top,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+
 handoff: top_final tile_views $(EQUIV_NETLIST_srt_tile) $(foreach corner,SS TT FF,$(HANDOFF)/srt_top/srt_top_$(corner).lib) \
-		$(HANDOFF)/srt_top/srt_top.lef $(HANDOFF)/srt_top/parasitics.spef $(HANDOFF)/srt_tile/parasitics.spef
-	@mkdir -p $(HANDOFF)/srt_top/constraints $(HANDOFF)/srt_tile
+		$(HANDOFF)/srt_top/srt_top.lef $(HANDOFF)/srt_top/parasitics.spef $(HANDOFF)/srt_tile/parasitics.spef $(HANDOFF_SDC)
+	@mkdir -p $(HANDOFF)/srt_top $(HANDOFF)/srt_tile
 	cp build/srt_top/final.gds $(HANDOFF)/srt_top/srt_top.gds
 	cp build/srt_top/final.v $(HANDOFF)/srt_top/srt_top.v
-	cp constraints/srt_top.sdc constraints/srt_top_func.sdc constraints/srt_top_shift.sdc $(HANDOFF)/srt_top/constraints/
 	cp build/srt_tile/final.gds $(HANDOFF)/srt_tile/srt_tile.gds
 	cp $(EQUIV_NETLIST_srt_tile) $(HANDOFF)/srt_tile/srt_tile.v
 	cp $(TILE_VIEWS) $(HANDOFF)/srt_tile/
