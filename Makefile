@@ -136,9 +136,9 @@ check_routed_srt_top: check_equiv_srt_top
 # every level from the sources to GDS, ECO stages included, its whole sign-off run, then the
 # project's own scripts on the results and the hand-off views. Each part resumes from saved results:
 # a sign-off run is redone only when the content of what it reads has changed, and only one whole
-# run goes at a time.
+# run goes at a time. SIGNOFF_FLAGS takes --record after a change that moves the figures, or --release.
 .PHONY: signoff signoff_tile signoff_top handoff
-SIGNOFF_FLAGS ?= --record
+SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 11
 SIGNOFF_SOURCES = $(TOP_RTL) $(sort $(wildcard tb/*.sv tb/cells/*)) design.json $(wildcard designs/*.json)
 SIGNOFF_INPUTS_srt_tile = $(SIGNOFF_SOURCES) signoff/srt_tile.toml signoff/srt_tile.limits.toml \
@@ -154,8 +154,8 @@ build/signoff/%/report.json: build/signoff/%.sum
 	@mkdir -p build/logs
 	@start=$$(date +%s); status=0; \
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$* > build/logs/signoff_$*.log 2>&1 || status=$$?; \
+	grep -E '^SIGNOFF' build/logs/signoff_$*.log | tail -n 1; \
 	echo "$* sign-off wall time $$(( $$(date +%s) - start )) s" | tee -a build/logs/signoff_$*.log; \
-	tail -n 1 build/logs/signoff_$*.log; \
 	if [ $$status -ne 0 ]; then grep -E '^(FAIL|OPEN)' build/logs/signoff_$*.log | head -20; rm -f $@; exit $$status; fi
 
 signoff_tile:
