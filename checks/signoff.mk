@@ -21,19 +21,23 @@ clock_figures_tile:
 clock_figures_top:
 	@python3 checks/clock_figures.py --level srt_top --folder $(OWN_BUILD)/srt_top/clocks
 
-# flat timing of the top with every tile instance's own parasitics, and flat drop per tile instance;
-# flat_timing_tile runs the same script on the tile alone, where it must agree with sign-off's timing
+# flat timing of the top with every tile instance's own parasitics; flat_timing_tile runs the same
+# script on the tile alone, where it must agree with sign-off's timing
 flat_timing:
 	@python3 checks/flat_timing.py --level srt_top --folder $(OWN_BUILD)/flat_timing
 flat_timing_tile:
 	@python3 checks/flat_timing.py --level srt_tile --folder $(OWN_BUILD)/srt_tile/flat_timing
-flat_ir:
-	@python3 checks/flat_ir.py
 
-# the drop per tile instance and rail, kept under runs/ with the run that it reads
+# static drop of both supply nets in one solve over the top and every tile instance, from the final
+# layouts and the flat power table; FLAT_IR_OPTIONS may point it at other inputs (--top-def, --power)
+FLAT_IR_OPTIONS =
+flat_ir:
+	@python3 checks/flat_ir.py --folder $(OWN_BUILD)/flat_ir $(FLAT_IR_OPTIONS)
+
+# the same report kept under runs/, its first line naming the inputs
 runs/srt_top_flat_ir.txt: FORCE
-	@{ echo "# printed by make flat_ir (checks/flat_ir.py) from the sign-off drop files of both levels"; \
-	  python3 checks/flat_ir.py; } > $@.new && mv $@.new $@ || { cat $@.new; rm -f $@.new; exit 1; }
+	@python3 checks/flat_ir.py --folder $(OWN_BUILD)/flat_ir --generated-by "make flat_ir_report" $(FLAT_IR_OPTIONS) \
+	  > $@.new && mv $@.new $@ || { cat $@.new; rm -f $@.new; exit 1; }
 flat_ir_report: runs/srt_top_flat_ir.txt
 
 # arrival spread of each configuration register's bits at the core's synchronizers, routed top

@@ -10,6 +10,7 @@ simulator = os.environ.get("KNOWN_RESET_SIM", "")
 tile_def = "build/srt_tile/final.def"
 top_def = "build/srt_top/final.def"
 tile_spef = "build/signoff/srt_tile/parasitics/SS.spef"
+flat_power = "build/own/flat_power/instances.tsv"
 faults = {
     "srt_tile": [
         ("scan_gate_off", tile_def, ["checks/scan_flush.py", "--level", "srt_tile", "--layout", "srt_tile={damaged}"],
@@ -34,8 +35,10 @@ faults = {
          "clock_figures_top", "slvt_share_SS"),
         ("heavy_wires", tile_spef, ["checks/flat_timing.py", "--level", "srt_top", "--modes", "func", "--corners", "SS",
                                     "--tile-parasitics", "{damaged}"], "flat_timing", "setup_func_SS"),
-        ("tile_supply_drop", "build/signoff/srt_top/ir", ["checks/flat_ir.py", "--top", "{damaged}"],
-         "flat_ir", r"g_region\[3\]\.u_tile_VDD"),
+        ("tile_vias_cut", top_def, ["checks/flat_ir.py", "--top-def", "{damaged}"],
+         "flat_ir", r"flat_ir_g_region\[3\]\.u_tile_VDD"),
+        ("tile_power_scaled", flat_power, ["checks/flat_ir.py", "--power", "{damaged}"],
+         "flat_ir", r"flat_ir_g_region\[5\]\.u_tile_VSS"),
         ("slow_config_bit", "build/signoff/srt_top/parasitics/SS.spef",
          ["checks/config_spread.py", "--corners", "SS", "--parasitics", "{damaged}"], "config_spread", "mask_2_SS"),
     ],
@@ -53,11 +56,11 @@ for fault, source, command, target, line in faults[level]:
         continue
 
     # the damaged copy
-    if source.endswith(".def"):
+    if os.path.exists(f"checks/faults/{fault}.py"):
+        planting = ["python3", f"checks/faults/{fault}.py", source, damaged]
+    else:
         shutil.copy(source, damaged)
         planting = ["openroad", "-no_splash", "-exit", f"checks/faults/{fault}.tcl"]
-    else:
-        planting = ["python3", f"checks/faults/{fault}.py", source, damaged]
     with open(f"{folder}/fault.log", "w") as log:
         done = subprocess.run(planting, env=dict(os.environ, FAULT_DEF=damaged), stdout=log, stderr=subprocess.STDOUT)
     if done.returncode != 0:
@@ -66,9 +69,7 @@ for fault, source, command, target, line in faults[level]:
         continue
 
     # the check on the damaged copy must fail on its own line, which the clean run passed
-    arguments = [word.replace("{damaged}", damaged) for word in command]
-    if target != "flat_ir":
-        arguments += ["--folder", f"{folder}/check"]
+    arguments = [word.replace("{damaged}", damaged) for word in command] + ["--folder", f"{folder}/check"]
     with open(f"{folder}/check.log", "w") as log:
         done = subprocess.run(["python3"] + arguments, stdout=log, stderr=subprocess.STDOUT)
     with open(f"{folder}/check.log") as handle:
