@@ -2,6 +2,8 @@
 	known_reset_tile known_reset_top clock_figures_tile clock_figures_top flat_timing flat_timing_tile flat_ir config_spread flat_ir_report
 
 include tools/sim_netlist.mk
+include checks/power.mk
+include checks/views.mk
 
 OWN_BUILD = build/own
 
@@ -46,7 +48,8 @@ config_spread:
 
 # every script in turn, each with its log; the tile's alone while the top is not built
 OWN_CHECKS_TILE = scan_flush_tile known_reset_tile clock_figures_tile
-OWN_CHECKS = $(OWN_CHECKS_TILE) scan_flush_top known_reset_top clock_figures_top flat_timing flat_ir config_spread
+OWN_CHECKS = $(OWN_CHECKS_TILE) scan_flush_top known_reset_top clock_figures_top flat_timing flat_power flat_ir \
+	view_check config_spread
 own_run = mkdir -p $(OWN_BUILD)/logs; passed=0; failed=0; \
 	for check in $(1); do \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check > $(OWN_BUILD)/logs/$$check.log 2>&1; then verdict=pass; passed=$$((passed + 1)); \
