@@ -72,7 +72,9 @@ tile_picture: build/srt_tile/5_detail.png
 tile_early: build/srt_tile/5_detail.def
 	signoff run signoff/srt_tile.toml --early $<
 
-# pin order of the routed tile, kept under runs/ for integration
-runs/srt_tile_pins.txt: build/srt_tile/final.def flow/srt_tile/pin_order.py
-	python3 flow/srt_tile/pin_order.py $< $@
+# pin order of the routed tile with the top's register at every pin, kept under runs/ for integration
+# The top netlist is read as it stands, not made, because making it can rebuild the whole top layout.
+# The file is therefore written on every call.
+runs/srt_tile_pins.txt: FORCE build/srt_tile/final.def flow/srt_tile/pin_order.py
+	python3 flow/srt_tile/pin_order.py build/srt_tile/final.def build/srt_top/final.v $@
 tile_pins: runs/srt_tile_pins.txt
