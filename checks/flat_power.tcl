@@ -115,7 +115,7 @@ proc coverage {domain instances table missing prefix} {
         }
         $pins finish
     }
-    puts "COVERAGE $domain $annotated $total $constant $clock $first"
+    puts "COVERAGE $domain $annotated $total $constant $clock [join $first " "]"
 }
 
 proc power {domain instances prefix part} {

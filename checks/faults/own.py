@@ -35,6 +35,8 @@ faults = {
          "clock_figures_top", "slvt_share_SS"),
         ("heavy_wires", tile_spef, ["checks/flat_timing.py", "--level", "srt_top", "--modes", "func", "--corners", "SS",
                                     "--tile-parasitics", "{damaged}"], "flat_timing", "setup_func_SS"),
+        ("activity_cut", "build/own/flat_power/counts.tsv", ["checks/flat_power.py", "--counts", "{damaged}"],
+         "flat_power", r"coverage_g_region\[7\]\.u_tile"),
         ("tile_vias_cut", top_def, ["checks/flat_ir.py", "--top-def", "{damaged}"],
          "flat_ir", r"flat_ir_g_region\[3\]\.u_tile_VDD"),
         ("tile_power_scaled", flat_power, ["checks/flat_ir.py", "--power", "{damaged}"],
