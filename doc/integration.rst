@@ -1,92 +1,259 @@
 Integration notes
 =================
 
-Greywacke-SRT is delivered as the hard block ``srt_top``, 489.456 x 233.28 um in ASAP7, with eight
-placements of the hardened tile ``srt_tile`` inside it. It takes the object streams of eight detector
-regions from the link layer on its west edge and gives the global top eight objects to the decision
-logic on its east edge. An APB3 register block on its own clock sets a momentum threshold and an object
-mask per region and reports errors. The ports and registers are specified in full in the ports and
-registers specification. These notes give what the chip around the block must provide.
+Greywacke-SRT is delivered as the hard block ``srt_top``, 485.784 x 231.12 um in ASAP7 (run top-r2),
+with eight placements of the hardened tile ``srt_tile``, 108.0 x 54.0 um (run tile-r1), inside it. It
+takes the object streams of eight detector regions from the link layer on its west edge and gives the
+global top eight objects to the decision logic on its east edge. An APB3 register block on its own clock
+sets a momentum threshold and an object mask per region and reports errors. The ports and registers
+specification (``doc/interface.rst``) defines every port and register. These notes give what the chip
+around the block receives and what it must provide.
+
+Every figure below names the run that made it. Run tile-r1 (commit 8702496) is the signed-off tile and
+run top-r2 (commit 80a28a1) the signed-off top, built on it. The release 1.0 run (tile-1.0 and top-1.0,
+``runs/release.rst``) rebuilt both layouts from a clean checkout, byte for byte the same DEFs, and
+signed them off again with the same figures. ``runs/README.rst`` lists every run.
+
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views under ``build/handoff/``, one folder per level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 30 26
+
+   * - view
+     - file
+     - written by
+     - checked by
+   * - GDS of the top, with the tile's GDS merged into its eight instances
+     - ``srt_top/srt_top.gds``
+     - ``make top_final``, GDS stage (``flow/srt_top/gds.py``)
+     - sign-off's LVS and DRC of ``srt_top`` (top-r2)
+   * - GDS of the tile
+     - ``srt_tile/srt_tile.gds``
+     - ``make tile_final``, GDS stage (``flow/srt_tile/gds.py``)
+     - sign-off's LVS and DRC of ``srt_tile`` (tile-r1)
+   * - abstract LEF of the top
+     - ``srt_top/srt_top.lef``
+     - ``make handoff`` (``flow/srt_top/view_lef.tcl``)
+     - none
+   * - abstract LEF of the tile
+     - ``srt_tile/srt_tile.lef``
+     - ``make tile_views`` (``flow/srt_tile/view_lef.tcl``)
+     - sign-off's macro check of ``srt_top``, against the LEF that the top was built with (top-r2)
+   * - Liberty of the top at SS, TT and FF
+     - ``srt_top/srt_top_<corner>.lib``
+     - ``make handoff`` (``flow/srt_top/view_liberty.tcl``, ``constraints/srt_top_view.sdc``)
+     - none
+   * - Liberty of the tile at SS, TT and FF
+     - ``srt_tile/srt_tile_<corner>.lib``
+     - ``make tile_views`` (``flow/srt_tile/view_liberty.tcl``, ``constraints/srt_tile_view.sdc``)
+     - sign-off's macro check, pins against the LEF (top-r2); ``make view_check``, timing against
+       flat timing, which fails on output pins (see below)
+   * - final netlist of the top
+     - ``srt_top/srt_top.v``
+     - the top's final stage (``build/srt_top/final.v``)
+     - equivalence proof against the RTL, tile as a black box (``make equiv_top``)
+   * - final netlist of the tile
+     - ``srt_tile/srt_tile.v``
+     - ``make equiv_tile``, from the final database (``flow/common/netlist.tcl``)
+     - equivalence proof against the RTL (``make equiv_tile``)
+   * - parasitics, one SPEF per level
+     - ``srt_<level>/parasitics.spef``
+     - ``make handoff`` (``flow/common/spef.tcl``)
+     - none
+   * - SDC of the functional and the scan shift mode, both levels
+     - ``srt_<level>/srt_<level>_func.sdc``, ``srt_<level>_shift.sdc``
+     - ``make handoff`` (``flow/common/handoff_sdc.tcl``), every value written out
+     - none reads the written files; sign-off reads ``constraints/`` in both modes
+   * - limits (not copied by ``make handoff``)
+     - ``signoff/srt_tile.limits.toml``, ``signoff/srt_top.limits.toml``
+     - the specification, locked
+     - sign-off's lock check
+
+Both Liberty views are written one corner per session from the routed database with extracted
+parasitics, in the functional mode only. Their constraints drop ``set_driving_cell`` on the ports,
+since a view would otherwise add the driver's delay to every arc. They keep the level's 5% on-chip
+variation derates, which the view writer applies only to the setup, hold, period and pulse-width
+checks: every delay arc (clock to output, and the clock pin's own arcs) is underated, and the chip
+applies its own derate to them. The check arcs carry the block's internal variation, which a derate
+at the chip cannot reach, since the chip's timer does not derate check arcs with the cell delays. The
+kit has one set of extraction rules for every corner, so each level has one SPEF file that serves SS,
+TT and FF.
+
+``make view_check`` times the top with the tile's views and flat with every tile's own parasitics, and
+compares the worst slack through each of the 4,520 tile pins. Into the tile the views are within
+2.8 ps of flat at SS setup and within 2 ps at FF hold. Out of the tile they are up to 4.9 ps (SS,
+16 pins) and 5.7 ps (FF hold, 304 pins) optimistic, because the views are written from the layout
+tool's extraction, which gives the tile 9.5% more capacitance than sign-off's. Views written from
+sign-off's extraction agreed within 0.6 ps in a trial. Flat timing of the routed top
+(``make flat_timing``) times those paths with sign-off's parasitics and meets them, with +11.9 ps
+of hold at FF and +463.0 ps of setup at SS out of the tiles (release run).
+
+ASAP7 has no LVS deck, so sign-off's LVS traces the GDS's metal and vias to the cells' pins without
+extracting devices. At the top it traces to the tiles' pins and leaves their inside to the tile's own
+run.
+
+The hand-off SDC files are written from the routed database of each level after its constraints are
+read, so every port budget stands as a number. The level's own files derive the budgets from the
+clock tree with a procedure of the sign-off tool, which is not part of the hand-off.
+
+The timing model of the top leaves out every exception that ends at named pins. The 600 ps
+``set_max_delay -ignore_clock_latency`` bounds of the configuration and STATUS crossings and their hold
+false paths are therefore not in it. These paths lie wholly inside the block and were met at sign-off
+(top-r2), and the widest configuration register spreads its bits over 161.7 ps at SS
+(``make config_spread``, top-r2). The chip must constrain instead:
+
+- ``clk_core`` and ``clk_apb`` as asynchronous clock groups, so that no chip-level analysis relates them
+  through the block,
+- ``rst_core_n`` and ``rst_apb_n`` as asynchronous inputs. The view gives them setup arcs to their own
+  clocks, which the chip may cut with ``set_false_path`` because each reset enters through its own
+  synchronizer,
+- in a flat analysis from the netlist and SPEF, the block's own SDC, which holds the bounds.
+
+
+Tile pin order
+--------------
+
+``runs/srt_tile_pins.txt`` lists the tile's 566 signal pins from west to east, each with its layer, its
+edge coordinate (the distance of the pin centre from the tile's west corner along the south edge) and
+the register or port of ``srt_top`` on the other side. ``make tile_pins`` writes it from the tile's
+final DEF (tile-r1) and the top's final netlist (top-r2). The generator traces every pin through the
+netlist in all eight instances and stops if a pin follows a different rule in any region.
+
+Every pin is on the south edge, 305 on M3 and 261 on M5, from 1.017 um to 107.004 um at a pitch of
+0.147 to 0.225 um. The tile is bit-sliced along that edge. From west to east the four ``scan_in`` pins
+come first, then slices 0 to 15 with the input bit b of all eight lanes followed by the output bit b of
+all eight slots, then the index bits of slots 0 to 3, the control pins (``in_valid``, ``in_sof``,
+``rst_n``, ``clk_core``, ``scan_en``, ``out_valid``), the index bits of slots 4 to 7, slices 16 to 31 and
+the four ``scan_out`` pins. Each input bit therefore lies beside the output bits of the same object
+bit, no object bus crosses the tile, and the index bits, whose select trees are shortest at the middle
+of the edge, sit beside the control pins.
+
+=================  ==================================================  ========================
+tile pin           top register or port (region r)                     top bus bit
+=================  ==================================================  ========================
+``in_data[k]``     ``g_region[r].u_filter.drive_data[k]``              ``obj_r<r>_data[k]``
+``in_valid``       ``g_region[r].u_filter.drive_valid``                ``obj_r<r>_valid``
+``in_sof``         ``g_region[r].u_filter.drive_sof``                  ``obj_r<r>_sof``
+``out_data[n]``    ``g_region[r].u_capture.capture_data[n]``           ``list_data[r]`` bit
+                                                                       40 (n / 37) + n mod 37
+``out_valid``      ``g_region[r].u_capture.list_valid``                ``list_valid[r]``
+``rst_n``          ``u_reset_tree.tile_reset_n[r]``
+``clk_core``       ``clk_core``, through the spine tap of column r/2
+``scan_en``        ``scan_en``, through its tree
+``scan_in[c]``     ``scan_in[4r+c]``
+``scan_out[c]``    ``scan_out[4r+c]``
+=================  ==================================================  ========================
+
+The drive register carries the object port bit one cycle after the port register
+``g_region[r].u_input_port.port_data[k]`` takes it, with no spine stage between them
+(``SPINE_INPUT_DEPTH`` = 0). Bit k of a region's bus on the west edge meets bit k of its tile. On the
+west edge each bus holds its pins in the tile's input order, read from bottom to top for the even
+regions and from top to bottom for the odd ones, so the order mirrors about the middle of the spine
+as the rows do. A capture register bit becomes a bit of the region's list at the level-1 merge unit
+of column r/2, which takes the even region as list a and the odd one as list b, with the region number
+in bits 40k + 37 to 40k + 39 of each slot.
+
+The north row is placed unmirrored (R0) and the south row mirrored about the x axis (MX, ``FS`` in the
+DEF). Both keep the west-to-east pin order, so a pin's x in the top is the column's x plus its edge
+coordinate, and both tiles of a column have each pin at the same x. The port edges face the spine.
+
+======  ======  ======  ===========  ===============  ====================
+region  column  row     orientation  origin x, y um   port edge at y um
+======  ======  ======  ===========  ===============  ====================
+0, 1    0       S, N    MX, R0       12.096           55.08, 176.04
+2, 3    1       S, N    MX, R0       130.032          55.08, 176.04
+4, 5    2       S, N    MX, R0       247.968          55.08, 176.04
+6, 7    3       S, N    MX, R0       365.904          55.08, 176.04
+======  ======  ======  ===========  ===============  ====================
+
+The south row's origins are at y = 1.08 um and the north row's at y = 176.04 um (top-r2).
 
 
 Clocks
 ------
 
-==============  ===========================  =================================================
-clock           functional mode              scan shift mode
-==============  ===========================  =================================================
-``clk_core``    740.7 ps (1.35 GHz)          10 ns, ``scan_en`` held at 1
-``clk_apb``     10 ns (100 MHz)              10 ns, ``scan_en`` held at 1
-==============  ===========================  =================================================
+============  ==================  ==========  ========  ====================================
+clock         pin                 functional  shift     insertion at SS / TT / FF
+============  ==================  ==========  ========  ====================================
+``clk_core``  south edge, M5,     740.7 ps    10 ns     395.3 / 305.2 / 253.6 ps
+              x = 243.036 um
+``clk_apb``   south edge, M5,     10 ns       10 ns     162.1 / 119.3 / 94.7 ps
+              x = 242.652 um
+============  ==================  ==========  ========  ====================================
 
-The two clocks are asynchronous to each other in both modes, and the block has its own synchronizers
-for every path between them. Both clock pins are on the south edge, in the channel between the second
-and third tile columns. The block's clock trees start at these pins. The constraints model each clock
-pin and each input as driven by a BUFx4 cell.
+The insertion delay is sign-off's mean clock arrival at the top's registers from the pin (run top-r2).
+The tile's own insertion from its clock pin is 174.2, 128.5 and 102.5 ps (run tile-r1). The two clocks
+are asynchronous to each other in both modes. Sign-off models each clock pin as driven by a BUFx4 cell.
+
+``clk_core`` rises through the channel between the second and third tile columns to the spine and runs
+along it as a trunk, with one tap buffer per column (``clock_tap_0`` to ``clock_tap_3``) for the two
+tile clock pins and the spine registers of that column. Each tap's tree is balanced to the tile's
+measured insertion delay. In run top-r1 the clock at a tile's registers and the mean clock at the spine
+registers of its region differed by at most 5.7 ps at SS (region 4), and by at most 2.6 ps at FF for
+regions 0 to 3. Run top-r2 has no table per region. Its clock reaches the eight tiles' clock pins
+between 236.5 and 249.6 ps at SS (``make clock_figures_top``), and flat timing across the tile boundary
+leaves +11.9 ps of hold at FF and +208.1 ps of setup at SS. The skew over all the top's registers is
+85.7 ps at SS, which includes the deliberate offsets of the port registers (top-r2). ``clk_apb`` has its
+own small tree in the register block.
 
 
-Resets
-------
+Power-up and reset
+------------------
 
-``rst_core_n`` and ``rst_apb_n`` are asynchronous, active-low inputs. Each is synchronized inside the
-block in its own clock domain, so the chip may assert and release them at any time, without a timing
-relation to either clock. Each must stay low for its minimum length while its clock runs.
+``rst_core_n`` and ``rst_apb_n`` are asynchronous, active-low inputs, each synchronized inside the block
+in its own clock domain. Either may be asserted and released at any time while its clock runs, and
+either may be applied alone later: a core reset keeps the configuration, and an APB reset keeps the
+STATUS bits.
 
-==============  ======================  ======================================================
-reset           minimum length          resets
-==============  ======================  ======================================================
-``rst_core_n``  8 ``clk_core`` cycles   object path, tiles, merge tree, STATUS bits
-``rst_apb_n``   4 ``clk_apb`` cycles    register block (threshold, mask, clear request)
-==============  ======================  ======================================================
+At power-up the configuration copy in the core holds unknown values until the register block's reset
+values have crossed into ``clk_core``. ``rst_core_n`` must therefore outlast that crossing.
 
-Either reset may be applied alone. A core reset keeps the configuration, and an APB reset keeps the
-STATUS bits. At power-up both are applied, and ``rst_core_n`` must then stay low until at least 4
-``clk_apb`` cycles plus the configuration crossing time after ``rst_apb_n`` falls, unless the link sends
-no event before then. Otherwise the first events are filtered with whatever configuration the core
-held at power-up.
+====  ===========================================================================================
+step  requirement
+====  ===========================================================================================
+1     Supply on, ``clk_core`` and ``clk_apb`` running, ``scan_en`` low, both resets low.
+2     ``rst_apb_n`` low for at least 4 ``clk_apb`` cycles.
+3     ``rst_core_n`` low for at least 8 ``clk_core`` cycles, and until at least 4 ``clk_apb``
+      cycles plus 8 ``clk_core`` cycles after ``rst_apb_n`` fell (45.9 ns at the nominal periods).
+4     Program ``THRESH_r`` and ``MASK_r``, then start the link with a start-of-event beat.
+====  ===========================================================================================
+
+If the link sends no event before the end of step 3, ``rst_core_n`` may be released earlier. The
+section "Resets" of the ports and registers specification derives the minimum lengths and gives the
+edges at which each domain enters and leaves reset, and "Timing across the clocks" gives when a write
+reaches the filters.
 
 
 Port timing
 -----------
 
-The block's constraints assume the following budgets outside the block, referred to the clock at its
-pin. Minimum delays are 0 unless stated.
+The block's constraints assume the budgets below outside the block. They are referred to the clock edge
+at the block's registers at their mean insertion delay: sign-off's ``at_mean_arrival`` takes as
+reference the register clock pin nearest the mean. The chip's registers at the other end of these
+ports must be clocked at that same arrival. Minimum delays are 0.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 14 20 20
+========================================================  ============  ===============  ===============
+ports                                                     clock         input delay      output delay
+========================================================  ============  ===============  ===============
+``obj_r<r>_data``, ``obj_r<r>_valid``, ``obj_r<r>_sof``   ``clk_core``  330 ps
+``res_data``, ``res_valid``                               ``clk_core``                   370 ps
+APB inputs                                                ``clk_apb``   4 ns
+APB outputs                                               ``clk_apb``                    4 ns
+``scan_in``, ``scan_out``                                 the chain's   150 ps, 3 ns in  150 ps, 3 ns in
+                                                          clock         shift            shift
+``rst_core_n``, ``rst_apb_n``                             none          asynchronous
+========================================================  ============  ===============  ===============
 
-   * - ports
-     - clock
-     - input delay
-     - output delay
-   * - ``obj_r<r>_data``, ``obj_r<r>_valid``, ``obj_r<r>_sof``
-     - ``clk_core``
-     - 330 ps
-     -
-   * - ``res_data``, ``res_valid``
-     - ``clk_core``
-     -
-     - 370 ps
-   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
-     - ``clk_apb``
-     - 4 ns
-     -
-   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
-     - ``clk_apb``
-     -
-     - 4 ns
-   * - ``scan_in``, ``scan_out``
-     - the chain's clock
-     - 150 ps, 3 ns in shift
-     - 150 ps, 3 ns in shift
-   * - ``rst_core_n``, ``rst_apb_n``
-     - none
-     - asynchronous
-     -
-
-Outputs are characterized with a load of 10 fF. Every object and result bit has a register at its pin,
-so the budgets leave the rest of the cycle to the chip's wires.
+Every object and result bit has a register at its pin. The object port registers are clocked 60 ps
+before the mean arrival and the result registers 30 ps after it, so that the ports meet hold at a
+minimum delay of 0 under the derates. Sign-off's port register skew is 4.8 ps at SS, against a limit
+of 5% of the period, 37.0 ps (top-r2). Outputs are characterized with a load of 10 fF and inputs with a
+BUFx4 driver.
 
 
 Link layer
@@ -107,22 +274,34 @@ should resume with a new event. If it resumes in the middle of one, the rest of 
 Scan
 ----
 
-The block has 45 scan chains with one ``scan_in`` and one ``scan_out`` bit each. ``scan_en`` is common to
-all chains and must be low in functional operation.
+The block has 45 scan chains with one ``scan_in`` and one ``scan_out`` bit each. Bits 0 to 31 are the
+tiles' chains, four per tile, and bits 32 to 44 the top's own. The chains are stitched by location in
+layout, so the netlist carries them and the RTL ties ``scan_out[44:32]`` to zero.
 
-==========  ============================  ===================  ===============================
-bits        chains                        clock                length
-==========  ============================  ===================  ===============================
-0 to 31     chain c of region r's tile    ``clk_core``         about 1,060 flip-flops
-            is bit 4r + c
-32 to 43    top logic                     ``clk_core``         about 955 flip-flops
-44          register block                ``clk_apb``          382 flip-flops
-==========  ============================  ===================  ===============================
+================  ===========================  ============  ===========  ============
+bits              chains                       clock         flip-flops   polarity
+================  ===========================  ============  ===========  ============
+4r, 4r+1, 4r+2    chains 0 to 2 of region      ``clk_core``  1,061 each   inverting
+                  r's tile
+4r+3              chain 3 of region r's tile   ``clk_core``  1,058        upright
+32 to 42          top                          ``clk_core``  1,431 each   inverting
+43                top                          ``clk_core``  1,421        inverting
+44                register block               ``clk_apb``   382          upright
+================  ===========================  ============  ===========  ============
 
-All scan pins are on the south edge on M7. A tile's eight scan pins lie below that tile, and the top's
-chain pins lie beside the channel between the second and third columns. Every chain stays in one clock
-domain, and no chain ends on the first stage of a synchronizer. The chains are stitched in layout, so
-the RTL ties the ``scan_out`` bits 32 to 44 to zero and the netlist from layout carries the chains.
+The lengths are those of the stitching in runs tile-r1 and top-r2, 4,241 flip-flops per tile and
+17,544 in the top. ``make scan_flush_tile`` and ``make scan_flush_top`` shifted through every chain of
+those layouts with the simulator and found the polarity given, where an inverting chain returns the
+complement of the bits shifted in. Every chain stays in one clock domain, and no chain ends on the
+first stage of a synchronizer.
+
+Both clocks shift at 100 MHz. The longest chain has 1,431 flip-flops, so one load takes 14.31 us. The
+shift mode is signed off with 3 ns budgets on the scan pins and has +414.3 ps of setup at SS and
++5.3 ps of hold at FF (top-r2). ``scan_en`` is common to all chains and is held constant in both
+sign-off modes (0 functional, 1 shift), so no path from it is timed at sign-off. The chip must hold it
+low in functional operation and change it only while both clocks are stopped, with at least one shift
+period before the next clock edge. Layout buffered its tree against a 150 ps budget on ``clk_core`` and
+a 600 ps bound to the ``clk_apb`` flip-flops.
 
 
 Pins
@@ -133,56 +312,85 @@ edge   pins
 =====  ===============================================================================================
 west   the 2,064 object pins within the spine's height on every second M4 and M6 track, from bottom to
        top the buses of regions 0, 2, 4, 6, 7, 5, 3, 1, each in the order of its tile's input pins
-east   ``res_data`` and ``res_valid`` on M4 and M6 around the middle of the spine, ``res_valid`` between
-       bits 159 and 160
-south  ``clk_core``, ``clk_apb``, ``rst_core_n``, ``rst_apb_n`` and ``scan_en`` on M5 in the middle
-       channel, the APB inputs and top scan inputs on M7 west of it, the APB outputs and top scan
-       outputs on M7 east of it, the tiles' scan pins on M7 below the tiles
+       (reversed for the odd regions)
+east   ``res_data`` and ``res_valid`` on M4 and M6 around the middle of the spine, ``res_valid`` at
+       y = 115.536 um between bits 159 and 160
+south  ``rst_apb_n``, ``clk_apb``, ``clk_core``, ``rst_core_n`` and ``scan_en`` on M5 in the channel
+       between the second and third columns (x = 242.268 to 243.804 um), the APB inputs on M7 west of
+       them and the APB outputs on M7 east of them, chain 44's pins beside the channel, the top's
+       ``clk_core`` chain inputs below column 0 and outputs below column 3, and each tile's scan pins
+       on M7 below that tile's west and east ends
 north  none
 =====  ===============================================================================================
 
-Signals use M1 to M7 inside the block. M8 and M9 carry power only.
+Signals use M1 to M7 inside the block. M8 and M9 carry power only. Positions are those of run top-r2.
 
 
-Power
------
+Power and bumps
+---------------
 
-VDD and VSS bumps alternate column by column on a 50 um array centred on the block, ten columns at
-x = 17.92 + 50i um and five rows at y = 15.6 + 50j um (i = 0 to 9, j = 0 to 4). VDD bumps are on the
-even columns and VSS bumps on the odd ones, 25 of each. Each bump's 16 um pad lands on the three
-1.8 um M9 straps of its net below it, at the bump's x - 7.0, x - 1.4 and x + 4.2 um, and these straps
-are the block's supply pins. The block has one supply, with no power
-switches or level shifters.
+The block has one supply, with no power switches or level shifters. VDD and VSS bumps alternate column
+by column on a 50 um array centred on the block. Each bump's 16 um pad lands on the three 1.8 um M9
+straps of its net below it, at the bump's x - 7.0, x - 1.4 and x + 4.2 um, and these straps are the
+block's supply pins in the abstract.
 
-The block draws 188.1 mW on the peak workload at the typical corner (sign-off, run top-r2; 178 mW was
-the planning figure). Its static IR drop is
-held to 1.8% of the supply in the top mesh and 0.6% inside each tile at that power, which together meet
-the 3% limit at 1.25 times the power. Measured: 1.39% (VDD) and 1.54% (VSS) in the top mesh (run
-top-r2), 0.46% inside the tile (run tile-r1), and at most 2.21% summed at a tile instance at 1.25 times
-the power (``runs/srt_top_flat_ir.txt``). The chip's own drop to the bumps is not part of this budget.
+====  ==============================  ==================  =====  ========================
+rail  columns, x = 17.92 + 50i um     rows, y um          bumps  mean current per bump
+====  ==============================  ==================  =====  ========================
+VDD   even, i = 0, 2, 4, 6, 8         15.6 + 50j,         25     10.7 mA
+                                      j = 0 to 4
+VSS   odd, i = 1, 3, 5, 7, 9          15.6 + 50j,         25     10.7 mA
+                                      j = 0 to 4
+====  ==============================  ==================  =====  ========================
+
+The block draws 188.1 mW on the peak workload at the typical corner (0.7 V), 268.6 mA per rail, of which
+88.7 mW in the eight tiles at the tile bench's activity (run top-r2). At 1.25 times that power a bump
+carries 13.4 mA on average. Simulated flat under the top bench's workload, the block draws 180.1 mW,
+10.1 mW in each tile (``make flat_power``, release run). One static solve of both supply networks from
+the bump feed points down to every tile's rails, at 1.25 times that power, gives at most 1.90% of
+drop (VSS, the top's own cells at the west edge) and at most 1.33% at any tile instance
+(``runs/srt_top_flat_ir.txt``, release run), against 3%. Sign-off's own runs hold the top mesh to
+1.8% (1.54% measured, top-r2) and the tile to 0.6% (0.46%, tile-r1). The west edge is the worst for
+VSS because the last VSS bump column is 68 um from that edge, against 18 um for VDD; the east edge is
+the mirror case for VDD but draws less current.
+The chip's own drop to the bumps is not part of this budget.
 
 
-Hand-off views
---------------
+Remaining weaknesses
+--------------------
 
-``make handoff`` builds every view from a clean checkout and collects them under ``build/handoff/``,
-one folder per level.
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
 
-=====================  ==========================================================================
-view                   content
-=====================  ==========================================================================
-GDS                    the routed block with the eight tile instances merged in
-LEF                    abstract of ``srt_top`` (outline, pins, obstructions), and of ``srt_tile``
-Liberty                timing views of ``srt_top`` and ``srt_tile`` at the SS, TT and FF corners,
-                       each written in a session of its own from the functional constraints without
-                       port drivers; the top's view leaves out the crossings' set_max_delay bounds,
-                       which the timing model cannot hold
-netlist                the routed Verilog netlist of each level, with the scan chains
-SPEF                   parasitics of each level; the kit has one set of extraction rules, which
-                       serves every corner, so there is one file per level
-SDC                    the block's constraints for the functional and the scan shift mode, read from
-                       the folder above ``constraints/``; they source the sign-off command's
-                       ``sdc.tcl`` for the port budgets at the mean clock arrival
-=====================  ==========================================================================
+   * - weakness
+     - figure, run
+   * - The tile's Liberty views are written from the layout tool's extraction, which gives 9.5% more
+       wire capacitance than sign-off's, and are optimistic against flat timing on output pins.
+     - +5.7 ps at FF hold on 304 pins, +4.9 ps at SS on 16, ``make view_check``, release run
+   * - The top's hold margin at FF is small, on the scan input of a merge-tree register.
+     - +5.3 ps, top-1.0
+   * - The configuration spread is held to 1.9 core periods, the skew that the crossing's unit bench
+       covers, not to a bound derived from the synchronizers' resolution window.
+     - 161.7 ps (0.22 periods) at SS, release run
+   * - Sign-off's DRC checks a sample of windows of 10 um.
+     - 349 of 1,176 windows over two draws, top-1.0; 36 of 66, tile-1.0
+   * - The balance of the clock at each tile against its spine registers was recorded per region
+       only for an earlier layout.
+     - 5.7 ps at SS, top-r1
+   * - Flat power has no glitch power and averages the whole workload run; the flat drop is static
+       with ideal feed points.
+     - 180.1 mW, 1.90%, release run
+   * - No check reads the top's Liberty and LEF, the SPEF files or the written SDC as handed off.
+     - ``make handoff``
 
-The README lists the sign-off status of the release and the figures measured on it.
+
+Not in the hand-off
+-------------------
+
+- Timing views of the scan shift mode. Shift timing needs the netlist, SPEF and ``srt_top_shift.sdc``.
+- SPEF per corner. Each level has one file for all corners.
+- Test patterns and an at-speed capture mode. Only the chains, their lengths and polarities are given.
+- A power intent file, a current model of the block for the chip's grid, and antenna data in the
+  abstracts.
+- The RTL, benches and reference model, which stay in the repository.

@@ -17,6 +17,8 @@ top-p2      srt_top   cb6ce06   placement        -0.1      -0.1     -10.8     0 
 tile-r1     srt_tile  8702496   GDS, sign-off    +31.8     0        +9.6      0         0      3,699        23,287
 top-r1      srt_top   7b6e539   GDS              +15.5     0        +5.2      0         0      n/a          316,682
 top-r2      srt_top   80a28a1   GDS, sign-off    +60.5     0        +5.3      0         0      13,642       88,375
+tile-1.0    srt_tile  a99673a   GDS, release     +31.8     0        +9.6      0         0      3,699        23,287
+top-1.0     srt_top   a99673a   GDS, release     +60.5     0        +5.3      0         0      13,642       88,375
 ==========  ========  ========  ===============  ========  =======  ========  ========  =====  ===========  ======
 
 RTL freeze: commit 4b479d5, with 100% line and branch coverage at both levels. DRC is n/a until
@@ -30,7 +32,14 @@ cell area (fill, decap and taps left out) and placed cells of the top alone. Rec
 - ``top_routed.rst``: the routed top, its clock tree and the CI gate on routed levels.
 - ``top_signoff.rst``: the top's two whole sign-off runs: the first with its four failing checks and
   their causes, the second (top-r2) with SIGNOFF PASS, and the own scripts on its layout.
-- ``srt_top_flat_ir.txt``: the drop per tile instance and rail at 1.25 times the power, written by
-  ``make flat_ir_report`` from the sign-off drop files of runs tile-r1 and top-r2.
+- ``srt_top_flat_ir.txt``: the drop of the top's cells and of each tile instance per rail at 1.25
+  times the power, from one flat solve of both levels, written by ``make flat_ir_report`` in the release
+  run.
 - ``signoff.csv``: the figures of the passing whole runs tile-r1 and top-r2, written by sign-off's
-  ``--record``.
+  ``--record``; the release run's figures were compared with them and agree.
+- ``release.rst``: release 1.0, one clean-checkout ``make signoff`` with both whole sign-off runs given
+  ``--release`` (runs tile-1.0 and top-1.0, the layouts of tile-r1 and top-r2 rebuilt byte for byte),
+  the own scripts, the damaged inputs and the hand-off views.
+- ``srt_top_drc_windows.txt``: the top's rule-check windows of the release run's whole sign-off and of a
+  second draw, with their union, written by ``make runs/srt_top_drc_windows.txt``.
+- ``srt_tile_pins.txt``: the tile's pin order, written by ``make tile_pins`` from the release run.

@@ -1,5 +1,5 @@
 # Constraints of one mode as plain numbers for hand-off. The level's own files derive the port
-# budgets from the clock tree with a helper of the sign-off tool, which an integrator does not have,
+# budgets from the clock tree with a procedure of the sign-off tool, which an integrator does not have,
 # so the values are written out once they are set on the routed database.
 source flow/common/libraries.tcl
 read_libraries

@@ -1,0 +1,185 @@
+Release 1.0
+===========
+
+The release run rebuilt both levels from a clean checkout with an empty ``build/`` and signed each off
+with ``--release``, so that no item could stay open and every recorded figure was compared with
+``runs/signoff.csv``. Both levels give ``SIGNOFF PASS``. The DEFs of both levels are byte for byte
+those of runs tile-r1 and top-r2, and every sign-off figure equals theirs. Of the own scripts, all pass
+except ``view_check``, which finds the tile's views optimistic on output pins by up to 5.7 ps.
+By the release's own rule the design is therefore not signed off in full, and the release ships
+from this routed database.
+
+Run
+---
+
+The checkout was cloned and ``build/`` emptied at commit e21a200. The first part built the tile from
+synthesis to GDS and its views and signed it off (``SIGNOFF PASS srt_tile``, 1,509 s). The top had been
+placed on views written without derates. Those views proved optimistic against flat timing, so the
+top's sign-off was stopped after ten minutes and the views' constraints restored (a99673a). The run
+then resumed in the same checkout with ``make signoff_top SIGNOFF_FLAGS=--release``: the tile's views
+were written again and the tile signed off again, and the top was built from its floorplan and signed
+off. The own scripts (``make own_signoff``), ``make own_faults_tile``, ``make own_faults_top`` and
+``make handoff`` ran on those results at 6feae28 and 5dc01a5, which change only ``checks/``,
+``Makefile`` targets outside sign-off and records. ``make own_signoff`` and ``make handoff`` started
+while the top's sign-off was in its last timing audits, once it had written the netlist and the
+parasitics that they read.
+
+=========================================  ==========  =========  ==============================
+step                                       commit      wall time  result
+=========================================  ==========  =========  ==============================
+tile, synthesis to GDS and views           e21a200     3 min      final DEF as tile-r1
+tile whole sign-off, ``--release``         e21a200     25 min     SIGNOFF PASS
+tile views again, whole sign-off           a99673a     15 min     SIGNOFF PASS srt_tile: 28 passed
+top, floorplan to GDS                      a99673a     17 min     final DEF as top-r2
+top whole sign-off, ``--release -j 10``    a99673a     115 min    SIGNOFF PASS srt_top: 30 passed
+``make own_signoff``                       6feae28     97 min     10 of 11 pass, view_check fails
+``make own_faults_tile``                   5dc01a5     5 min      5 of 5 caught
+``make own_faults_top``                    5dc01a5     running    not finished when this was written
+``make handoff``                           5dc01a5     2 min      every view written
+second DRC draw, ``--seed 2``              a99673a     106 min    0 beyond the stock rules
+=========================================  ==========  =========  ==============================
+
+From the empty ``build/`` to the end of the top's sign-off the levels took 3 hours 30 minutes of wall
+time, of which the first hour went to the first part, whose tile sign-off was redone and whose top
+sign-off was stopped. Other runs shared the 15 cores throughout.
+
+::
+
+    SIGNOFF PASS srt_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Figures
+-------
+
+================================  ==========================  ==========================
+figure                            release run                 tile-r1, top-r2
+================================  ==========================  ==========================
+tile setup SS / hold FF           +31.8 / +9.6 ps             +31.8 / +9.6 ps
+top setup SS / TT / FF            +60.5 / +180.1 / +225.3 ps  +60.5 / +180.1 / +225.3 ps
+top hold SS / TT / FF             +19.9 / +10.2 / +5.3 ps     +19.9 / +10.2 / +5.3 ps
+top shift setup SS                +414.3 ps                   +414.3 ps
+tile IR drop                      0.46% of 0.6%               0.46%
+top IR drop, sign-off             1.54% of 1.8%               1.54%
+power, workload, TT               11.09 / 188.1 mW            11.09 / 188.1 mW
+placed cells                      23,287 / 88,375             23,287 / 88,375
+wire length                       181,301 / 1,396,536 um      the same
+DRC beyond the stock rules        0 / 0                       0 / 0
+record                            17 of 17 within 2%          written by top-r2
+flat timing, worst setup / hold   +31.8 / +5.3 ps             +31.8 / +5.3 ps
+flat timing across the boundary   +11.9 ps hold at FF         +11.9 ps
+scan shift, every chain           4 tile, 45 top chains       the same
+================================  ==========================  ==========================
+
+``make own_signoff``: scan flush (tile 9 items, top 97), four-state reset (6, 10), clock figures
+(10, 30; SLVT share 10.8% and 12.0%), flat timing (48), flat power (35), flat drop (25) and
+configuration spread (32; widest 161.7 ps at SS, 0.22 core periods, 93.4 ps at FF) pass, and the view
+check fails (below).
+
+The top's worst hold, +5.3 ps at FF, is the scan input of
+``u_merge_tree.g_level1[0].u_merge.merged_data[276]`` from its neighbour in the chain. The routing
+stage repairs hold to a margin of 5 ps on its own extraction, and the ECO stage repairs only what
+misses, so a short flop-to-flop path ends close to that margin.
+
+Flat drop and power
+-------------------
+
+``make flat_power`` simulated the top's and the tile's final netlists together under the top bench's
+workload test (1,165 ns, the bench passing) and timed every cell's power at TT with each instance's own
+parasitics: 180.1 mW, of which 99.3 mW in the top's cells and 10.09 to 10.11 mW in each tile, with the
+simulation's activity on 100% of 281,071 driver pins. Sign-off counts each tile at the 11.09 mW of the
+tile bench, which keeps the tile busy all the time, and so reaches 188.1 mW.
+
+``make flat_ir`` then solved both supply networks in one piece from the bump feed points through the
+top's M9, M8 and M7 to every tile's M6 straps, M5 and rails, with every cell of both levels drawing
+1.25 times its power. Every instance and rail is under 3% (``runs/srt_top_flat_ir.txt``).
+
+==================  ==============  ==============  ==============  ==============
+cells               VDD, flat       VDD, additive   VSS, flat       VSS, additive
+==================  ==============  ==============  ==============  ==============
+top's own           1.16%           1.19%           1.90%           1.93%
+g_region[0]         1.17%           2.19%           1.32%           0.83%
+g_region[1]         1.16%           2.21%           1.32%           0.82%
+g_region[2]         1.33%           2.05%           0.95%           1.37%
+g_region[3]         1.22%           2.01%           0.92%           1.34%
+g_region[4]         1.21%           1.25%           1.00%           1.70%
+g_region[5]         1.15%           1.26%           0.98%           1.67%
+g_region[6]         1.22%           1.03%           0.98%           1.60%
+g_region[7]         1.23%           1.04%           0.97%           1.58%
+==================  ==============  ==============  ==============  ==============
+
+The additive figure is the earlier method: the top's sign-off drop at a tile's supply pins plus the
+tile's own sign-off drop, times 1.25 (for the top's own cells, the top's sign-off drop times 1.25).
+
+The additive figures fell from west to east on VDD and rose on VSS because sign-off's top run draws
+each tile's whole power at one node near its centre, and the tile centres (x = 66.1, 184.0, 302.0 and
+419.9 um) lie 48, 34, 16 and 2 um from the nearest VDD bump column and 2, 16, 34 and 48 um from the
+nearest VSS column. The flat network drawn the same way repeats that ranking (VDD 2.48% to 1.43%, VSS
+1.11% to 1.81% at 1.0 times the power). Drawn where the cells sit, a tile's current enters the top's M7
+along its whole 108 um, which always spans a column of each net, and the trend is gone. That is an
+artifact of the lumped model, not a fault of the grid.
+
+The real difference between the rails is at the die's edges. The first bump column (VDD) lies 17.9 um
+from the west edge and the last (VSS) 17.9 um from the east edge, so the west end is about 60 um of M8
+from the nearest VSS strap, and the west end also draws the most current. VSS column 1 delivers
+93 mA, more than twice column 9's 39 mA, while the VDD columns deliver 59 to 69 mA. The die's worst
+point is VSS at the west edge, 1.90%, of which 0.98 points on M8. The M8 share of two VSS straps in
+three is the right one: one in two gives 2.22% there and one in three 2.84%
+(``runs/srt_top_flat_ir_study.txt``). A VSS column nearer the west edge, a change of the bump phase,
+would lower it. The grid is not changed.
+
+View check
+----------
+
+``make view_check`` times the routed top twice, with the tile's Liberty view of the corner and flat
+with every tile instance's own parasitics, the flat session reading the constraints as the first one
+resolved them. For each of the 4,520 tile pins it compares the worst slack through the pin, and fails
+where the view is more than 2 ps optimistic. It fails (``view_check: 9 passed, 352 failed``):
+
+===========  ==========  ==============================================  ==============
+corner       direction   worst, view minus flat                          pins over 2 ps
+===========  ==========  ==============================================  ==============
+SS setup     into        +2.8 ps, ``g_region[0].u_tile/in_data[143]``    29 of 2,072
+SS setup     out of      +4.9 ps, ``g_region[4].u_tile/out_data[167]``   16 of 2,376
+SS setup     scan        +1.0 ps                                         0 of 72
+FF hold      into        +1.1 ps                                         0 of 2,072
+FF hold      out of      +5.7 ps, ``g_region[6].u_tile/out_data[200]``   304 of 2,376
+FF hold      scan        +1.0 ps                                         0 of 72
+===========  ==========  ==============================================  ==============
+
+The views are written from the layout tool's own extraction, which gives the tile 35.6 pF of wire
+capacitance against sign-off's 32.5 pF (+9.5%, +16% on clock nets). On ``out_data[200]`` at FF the tile
+alone reaches the pin in 177.6 ps on that extraction and in 172.1 ps on sign-off's SPEF, and the view's
+arc follows the former. Views written in a trial from sign-off's extraction met the check at both
+corners, within 0.6 ps. Rewriting the views changes the top's placement, which reads them, so the
+release keeps the views it was signed off with. Flat timing of the same layout meets every boundary
+path, with +11.9 ps of hold at FF and +463.0 ps of setup at SS out of the tiles.
+
+Earlier in the session the views were written without the 5% derates, on the reading that the top
+derated tile arcs twice. The view writer applies the derates only to check arcs, and the top's derate
+does not reach check arcs, so nothing had been derated twice. Without the derates every input pin was
+optimistic, by up to +15.5 ps on ``in_data`` and +20.7 ps on ``rst_n`` at SS setup and +8.6 ps at FF
+hold, and the views were restored. A derate of the tile's check arcs in the top's constraints
+(``set_timing_derate -cell_check``) does not mend it, since the setup margins at the data pins are mostly
+negative and scaling them loosens them.
+
+DRC windows
+-----------
+
+Sign-off's rule check reads 236 of the top's 1,176 windows in each draw. The whole run and a second
+draw with ``--seed 2`` on the same GDS read 349 distinct windows together, 29.7% of the die
+(``runs/srt_top_drc_windows.txt``, written by make from both drc folders). Neither found a marker
+beyond the 16 rules that stock blocks break too.
+
+What failed or went unchecked
+-----------------------------
+
+- ``make view_check`` fails, as above. It is the one own script that does not pass, so by the
+  release's rule the design is not signed off in full, although both levels give ``SIGNOFF PASS``.
+- The own scripts and the hand-off started while the top's sign-off ran its last timing audits. They
+  read only the netlist and parasitics that it had written, and the routed databases.
+- ``make signoff`` did not run as one command. Its parts ran in the same checkout in order:
+  ``make signoff_top`` (which runs ``signoff_tile`` first), then ``make own_signoff`` and ``make
+  handoff``, with the damaged-input runs beside them.
+- Sign-off's DRC read 349 of the top's 1,176 windows over the two draws; the rest were not checked.
+- Flat power has no glitch power, since the simulation has no delays, and averages the whole workload
+  run with its reset and drain. The flat drop is static, with ideal feed points and no package.

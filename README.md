@@ -7,43 +7,66 @@ a central spine filters the objects by an APB-programmed threshold and mask and 
 lists into the global top eight. There are no macros. The specification is `doc/plan.rst`, and every
 port and register is in `doc/interface.rst`.
 
-![routed top](runs/srt_top_routed.png)
+<img src="runs/srt_top_routed.png" alt="routed top" width="600">
 
-Both levels are signed off by the `signoff` command: `SIGNOFF PASS srt_tile` (run tile-r1) and
-`SIGNOFF PASS srt_top` (run top-r2), each a whole run with the figures recorded in `runs/signoff.csv`.
-The top's GDS holds the tile's GDS for its eight instances. No sign-off item is open, so there is no
-`signoff/pending`.
-What is still open is listed at the end of this page.
+The routed top of release 1.0 (the layout of run top-r2): eight tiles in two rows about the spine,
+object pins on the west edge and results on the east edge.
+
+Release 1.0 built both levels from a clean checkout and signed each off with `--release`:
+`SIGNOFF PASS srt_tile` and `SIGNOFF PASS srt_top` (runs tile-1.0 and top-1.0, `runs/release.rst`).
+Their layouts are byte for byte those of runs tile-r1 and top-r2, and every sign-off figure equals
+theirs. The top's GDS holds the tile's GDS for its eight instances. Of the project's own scripts all
+pass but the check of the tile's timing views against flat timing, which finds them optimistic on
+output pins by up to 5.7 ps. By the release's rule the design is therefore not signed off in full.
+What is open is listed at the end of this page.
 
 ## Targets and measured results
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | PASS, 27 of 27 checks | tile-r1, 8702496 |
-| top sign-off | SIGNOFF PASS | PASS, 29 checks, 5 not applicable | top-r2, 80a28a1 |
-| core clock at SS, 0.63 V, 100 C | 740.7 ps | setup slack tile +31.8 ps, top +60.5 ps | tile-r1, top-r2 |
-| hold at FF | 0 ps | tile +9.6 ps, top +5.3 ps | tile-r1, top-r2 |
-| event rate | 4 cycles per event | 4.00 at both levels | sign-off bench, tile-r1, top-r2 |
-| tile latency | 6 cycles | 5 | sign-off bench, tile-r1 |
-| tile cells | estimate 38,000 | 19,009 synthesized, 23,287 routed (N = 32, the largest legal N) | tile-r1 |
-| top cells | estimate 30,000 | 46,791 synthesized, 88,375 placed; 198,809 at all levels | top-r2 |
-| SLVT share | 25% per level | tile 10.8% routed, top 12.0% routed (10,563 of 88,375 cells) | `make clock_figures_tile`, `_top` on tile-r1 and top-r2 |
-| tile outline | 2:1, 60% at start | 108.0 x 54.0 um, 59.5% at start, 66.5% routed | tile-r1 |
-| top outline, channels | 10 um channels | 485.784 x 231.12 um, widest channel 9.94 um, 54.7% utilization | top-r2, floorplan check |
-| tile IR drop | 0.6% at 1.0x power | 0.46% (VSS), 0.38% (VDD) | tile-r1 |
-| top IR drop | 1.8% at 1.0x power | 1.54% (VSS), 1.39% (VDD), fed at the bumps' M9 straps | top-r2 |
-| flat IR per tile instance | 3% at 1.25x power | 2.21% at worst (`g_region[1].u_tile`, VDD), `runs/srt_top_flat_ir.txt` | `make flat_ir` on tile-r1 and top-r2 |
-| power on the workload, TT | | tile 11.09 mW, top 188.1 mW (88.7 mW in the tiles) | tile-r1, top-r2 |
-| clock skew, spine to tile | | 5.7 ps at most at SS | top-r1 |
-| port register skew | 5% of the period | 4.8 ps at SS (limit 37.0 ps) | top-r2 |
-| configuration register spread | under 1.9 core periods | 0.22 periods (161.7 ps) at SS, 93.4 ps at FF | `make config_spread` on top-r2 |
-| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage, tile-r1, top-r2 |
-| mutants | 26 of 30 and 14 of 20 | tile 30 and 20, top 29 and 19 | sign-off mutants, tile-r1, top-r2 |
-| equivalence of the final netlists | proved | both levels proved, the tile as a black box at the top | make check |
-| flat timing across the hierarchy | no negative slack | worst setup +31.8 ps, worst hold +5.3 ps, across the tile boundary +11.9 ps (48 items) | `make flat_timing` on tile-r1 and top-r2 |
-| scan shift through every chain | every chain | tile 4 chains, top 45 chains pass | `make scan_flush_tile`, `scan_flush_top` |
+Sign-off figures are those of the release run, whose layouts were built at commit a99673a. The own
+scripts ran on the same build at commit 6feae28.
 
-Run names refer to `runs/README.rst`.
+| target | limit | measured | run |
+|---|---|---|---|
+| tile sign-off | SIGNOFF PASS | PASS with `--release`, 28 checks, 6 not applicable | tile-1.0 |
+| top sign-off | SIGNOFF PASS | PASS with `--release`, 30 checks, 4 not applicable | top-1.0 |
+| core clock at SS, 0.63 V, 100 C | 740.7 ps | setup slack tile +31.8 ps, top +60.5 ps | tile-1.0, top-1.0 |
+| hold at FF | 0 ps | tile +9.6 ps, top +5.3 ps | tile-1.0, top-1.0 |
+| event rate | 4 cycles per event | 4.00 at both levels | sign-off bench, tile-1.0, top-1.0 |
+| tile latency | 6 cycles | 5 | sign-off bench, tile-1.0 |
+| tile cells | estimate 38,000, corrected to about 21,000 | 19,009 synthesized, 23,287 placed | tile-1.0 |
+| top cells | estimate 30,000, corrected to about 38,000 | 46,791 synthesized, 88,375 placed | top-1.0 |
+| cells at all levels | about 335,000 at N = 32 (8 x 38,000 + 30,000), corrected to about 206,000 (8 x 21,000 + 38,000) | 274,671 placed (8 x 23,287 + 88,375); 198,863 synthesized (8 x 19,009 + 46,791); N = 32, the largest legal N | tile-1.0, top-1.0 |
+| SLVT share | 25% per level | tile 10.8%, top 12.0% (10,563 of 88,375 cells) | `make clock_figures_tile`, `_top`, release run |
+| tile outline | 2:1, 60% at start, at most 5,832 um2 | 108.0 x 54.0 um (5,832 um2), 59.5% at start, 66.5% routed | tile-1.0 |
+| top outline, channels | at most 112,275 um2, 10 um channels | 485.784 x 231.12 um (112,274.4 um2), widest channel 9.94 um, 54.7% utilization | top-1.0, floorplan check |
+| tile IR drop | 0.6% at 1.0x power | 0.46% | tile-1.0 |
+| top IR drop | 1.8% at 1.0x power | 1.54% (VSS), fed at the bumps' M9 straps | top-1.0 |
+| flat IR, one solve over both levels | 3% per rail and instance at 1.25x power | worst 1.90% (VSS, the top's own cells at the west edge); tiles at most 1.33% on VDD (`g_region[2]`) and 1.32% on VSS (`g_region[0]`, `[1]`); `runs/srt_top_flat_ir.txt` | `make flat_ir`, release run |
+| power on the workload, TT | | tile 11.09 mW, top 188.1 mW (88.7 mW in the tiles at the tile bench's activity); 180.1 mW flat on the top bench's workload, 10.09 to 10.11 mW in each tile | tile-1.0, top-1.0; `make flat_power` |
+| port register skew | 5% of the period | 4.8 ps at SS (limit 37.0 ps) | top-1.0 |
+| configuration register spread | under 1.9 core periods | 0.22 periods (161.7 ps) at SS, 93.4 ps at FF | `make config_spread`, release run |
+| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage, tile-1.0, top-1.0 |
+| mutants | 26 of 30 and 14 of 20 | tile 30 and 20, top 29 and 19 | sign-off mutants, tile-1.0, top-1.0 |
+| DRC | no marker beyond the stock rules | 0 at both levels; the top in 349 of 1,176 windows over two draws | tile-1.0, top-1.0, `make top_drc_second_draw` |
+| equivalence of the final netlists | proved | both levels proved, the tile as a black box at the top | `make check` at 6feae28 |
+| flat timing across the hierarchy | no negative slack | worst setup +31.8 ps, worst hold +5.3 ps, across the tile boundary +11.9 ps (48 items) | `make flat_timing`, release run |
+| tile views against flat timing | within 2 ps, every tile pin | fails: out of the tiles up to +5.7 ps (FF hold, 304 pins) and +4.9 ps (SS setup, 16 pins), into them up to +2.8 ps (SS setup, 29 pins) | `make view_check`, release run |
+| scan shift through every chain | every chain | tile 4 chains, top 45 chains pass | `make scan_flush_tile`, `scan_flush_top`, release run |
+
+Run names refer to `runs/README.rst`. The estimates are those of the locked limits, whose cell ceilings
+are twice them. The corrected sizes are those of the specification's budget table (`doc/plan.rst`). The
+first synthesis put the tile at half its estimate with N already at its largest legal value, and the
+design review raised the top to about 38,000 cells for its flip-flops.
+
+## Release 1.0
+
+The release's figures come from one clean-checkout `make signoff` run, with both whole sign-off runs
+given `--release` (`runs/release.rst`): the layouts and sign-off runs at commit a99673a, the own
+scripts and hand-off views at 6feae28 and 5dc01a5, which change no input of either. Both levels and
+all eight tile placements are signed off by the `signoff` command, and `make handoff` wrote every view.
+Open at the release: the check of the tile's views against flat timing fails on 349 of 9,040 pin
+checks, so by the release's rule the design is not signed off in full. The other open items are listed
+at the end of this page.
 
 ## Building
 
@@ -55,9 +78,12 @@ supply pins. It ends with a count of passed and failed steps. On a clean checkou
 with an empty HOME, it passed 12 of 12 steps in 29 minutes on 15 cores, and its final DEFs of both
 levels were byte for byte those of runs tile-r1 and top-r2.
 
-`make signoff` builds both levels to GDS, runs both whole sign-off runs and then the project's own
-scripts (`make own_signoff`). The own scripts and the damaged inputs that each must fail are in
-`checks/`.
+`make signoff` builds both levels to GDS, runs both whole sign-off runs, then the project's own
+scripts (`make own_signoff`) and the hand-off views (`make handoff`). It resumes from saved results:
+`make signoff_tile` and `make signoff_top` redo a whole sign-off run only when the content of what it
+reads has changed, and `SIGNOFF_FLAGS=--release` applies the release bars. From an empty `build/` it
+takes 4 to 5 hours on 15 cores (`runs/release.rst`). The own scripts and the damaged inputs that each
+must fail are in `checks/`; the flat drop solve needs Debian's `python3-scipy`.
 
 | target | result |
 |---|---|
@@ -67,7 +93,8 @@ scripts (`make own_signoff`). The own scripts and the damaged inputs that each m
 | `make equiv_tile`, `make equiv_top` | equivalence proofs of the final netlists |
 | `make tile_views` | the tile's abstract LEF and a Liberty view per corner |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels under `build/handoff/` |
-| `make signoff` | both levels to GDS, both whole sign-off runs, then the own scripts |
+| `make signoff` | both levels to GDS, both whole sign-off runs, the own scripts and the hand-off views |
+| `make top_drc_second_draw`, `runs/srt_top_drc_windows.txt` | another draw of the top's DRC windows, and the windows of both draws |
 | `make own_signoff`, `make own_faults_tile`, `make own_faults_top` | the own sign-off scripts, and each on its damaged input |
 | `make tile_report`, `make top_report` | placed timing, SLVT share and trial global route |
 | `make pictures` | the layout pictures under `runs/` |
@@ -82,7 +109,8 @@ its inputs changes.
 The project needs the `signoff` command (1.6d), which is its sign-off: only `SIGNOFF PASS` signs a level
 off. Synthesis, layout, simulation and equivalence run on the machine's own tools, listed with their
 versions and steps in `tools/README.rst`. OpenROAD draws the layout pictures, Verilator runs the benches
-as sign-off does, and ImageMagick scales the pictures. The kit is ASAP7 from the OpenROAD flow's
+as sign-off does and the flat power simulation, OpenSTA times the own flat and view checks, SciPy
+solves the flat drop, and ImageMagick scales the pictures. The kit is ASAP7 from the OpenROAD flow's
 platforms.
 
 ## Contents
@@ -107,14 +135,17 @@ or a failing test, named in its commit.
 
 ## Open items
 
-- `make signoff` has not run end to end in one go. Its parts ran one by one on the same layouts: the
-  tile's whole run (tile-r1), the top's whole run (top-r2) and `make own_signoff` (9 of 9 passed).
-- The top's hold margin at FF is 5.3 ps, on a path into a scan input in the merge tree.
-- Of six M9 straps asked for under each bump column, the grid builder placed three without a message;
-  the script now asks for those three. The drop was measured on what was built.
+- The tile's timing views are optimistic against flat timing on output pins: up to +4.9 ps at SS
+  setup (16 pins) and +5.7 ps at FF hold (304 pins), and up to +2.8 ps on 29 input pins at SS
+  (`make view_check`, release run). The views are written from the layout tool's extraction, which
+  gives the tile 9.5% more capacitance than sign-off's. Views written from sign-off's extraction
+  agreed within 0.6 ps in a trial; rewriting them moves the top's layout, so it waits for a later
+  release. Flat timing meets the same paths (+11.9 ps of hold across the tile boundary).
+- The top's hold margin at FF is 5.3 ps, on the scan input of a merge-tree register from its chain
+  neighbour. Routing repairs hold to a 5 ps margin and the ECO stage only repairs misses.
 - The configuration spread is held to 1.9 core periods, the skew that the crossing's unit bench
   covers, rather than to a bound derived from the synchronizers' resolution window.
-- The tile's timing views keep the 5% derates, so the top derates tile arcs twice (pessimistic).
-- The flat drop adds the top's worst drop at a tile's supply pins to the tile's own worst drop, one
-  value per instance and rail; it does not solve one mesh across both levels.
-- Sign-off's DRC ran on 236 of the top's 1,176 windows of 10 um, as it draws them.
+- Sign-off's DRC reads a sample of windows: 349 of the top's 1,176 over two draws.
+- Flat power leaves out glitch power (no delays in the simulation) and averages the whole workload
+  run, reset and drain included. The flat drop is static, with ideal feed points.
+- The hand-off has one SPEF per level, since one set of extraction rules serves every corner.
