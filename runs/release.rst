@@ -19,8 +19,10 @@ top's sign-off was stopped after ten minutes and the views' constraints restored
 then resumed in the same checkout with ``make signoff_top SIGNOFF_FLAGS=--release``: the tile's views
 were written again and the tile signed off again, and the top was built from its floorplan and signed
 off. The own scripts (``make own_signoff``), ``make own_faults_tile``, ``make own_faults_top`` and
-``make handoff`` ran on those results at 6feae28 and 5dc01a5, which change only ``checks/``,
-``Makefile`` targets outside sign-off and records. ``make own_signoff`` and ``make handoff`` started
+``make handoff`` ran on those results at 6feae28 to 5dc01a5, which change only ``checks/``,
+``Makefile`` targets outside sign-off, the pin order script and records. ``make own_signoff`` began
+at 6feae28 and the checkout moved to 5dc01a5 while it ran, which changed only the flat power
+session's coverage line and the damaged-input list. ``make own_signoff`` and ``make handoff`` started
 while the top's sign-off was in its last timing audits, once it had written the netlist and the
 parasitics that they read.
 
@@ -35,7 +37,8 @@ top whole sign-off, ``--release -j 10``    a99673a     115 min    SIGNOFF PASS s
 ``make own_signoff``                       6feae28     97 min     10 of 11 pass, view_check fails
 ``make own_faults_tile``                   5dc01a5     5 min      5 of 5 caught
 ``make own_faults_top``                    5dc01a5     running    not finished when this was written
-``make handoff``                           5dc01a5     2 min      every view written
+``make handoff``                           6feae28     2 min      every view written
+``make tile_pins``                         49c74e1     10 s       566 pins, every region traced
 second DRC draw, ``--seed 2``              a99673a     106 min    0 beyond the stock rules
 =========================================  ==========  =========  ==============================
 
