@@ -60,9 +60,10 @@ design review raised the top to about 38,000 cells for its flip-flops.
 
 ## Release 1.0
 
-The release's figures come from one clean-checkout `make signoff` run, with both whole sign-off runs
-given `--release` (`runs/release.rst`): the layouts and sign-off runs at commit a99673a, the own
-scripts and hand-off views at 6feae28 and 5dc01a5, which change no input of either. Both levels and
+The release's figures come from one clean checkout that ran the parts of `make signoff` in order,
+with both whole sign-off runs given `--release` (`runs/release.rst`): the layouts and sign-off runs at
+commit a99673a, the own scripts and hand-off views at 6feae28 to 5dc01a5, which change no input of
+either. Both levels and
 all eight tile placements are signed off by the `signoff` command, and `make handoff` wrote every view.
 Open at the release: the check of the tile's views against flat timing fails on 349 of 9,040 pin
 checks, so by the release's rule the design is not signed off in full. The other open items are listed
