@@ -75,11 +75,11 @@ scan shift, every chain           4 tile, 45 top chains       the same
 
 ``make own_signoff``: scan flush (tile 9 items, top 97), four-state reset (6, 10), clock figures
 (10, 30; SLVT share 10.8% and 12.0%), flat timing (48), flat power (35), flat drop (25) and
-configuration spread (32; widest 161.7 ps at SS, 0.22 core periods, 93.4 ps at FF) pass, and the view
-check fails (below). Every own script fails on its damaged input: ``make own_faults_tile`` caught 5
-of 5 and ``make own_faults_top`` 10 of 10, among them the cut toggle counts (flat power), the vias into
-``g_region[3]`` cut and ``g_region[5]``'s currents times 20 (flat drop, 16.48%), and a view arc cut
-20 ps short (view check, +19.5 ps).
+configuration spread (32; widest 161.7 ps at SS, 0.22 core periods, 93.4 ps at FF) pass, and the
+view check fails (below). Every own script fails on its damaged input: ``make own_faults_tile``
+caught 5 of 5 and ``make own_faults_top`` 10 of 10, among them the cut toggle counts (flat power),
+the vias into ``g_region[3]`` cut and ``g_region[5]``'s currents times 20 (flat drop, 16.48%), and a
+view arc cut 20 ps short (view check, +19.5 ps).
 
 The top's worst hold, +5.3 ps at FF, is the scan input of
 ``u_merge_tree.g_level1[0].u_merge.merged_data[276]`` from its neighbour in the chain. The routing
