@@ -97,8 +97,8 @@ N      beats  event buffer  operand   held copies  partial   select     register
 =====  =====  ============  ========  ===========  ========  =========  =========  ======
 
 Only control state is reset (stage valid bits, beat counter, framing state). Data registers have no
-reset. The first synthesis at N = 32 gives 20,876 cells and 3,106 um2 of cell area before the scan
-flip-flops are swapped in.
+reset. Synthesis at N = 32 gives 19,009 cells and 3,023.0 um2 of cell area before the scan
+flip-flops are swapped in (``runs/synthesis.rst``).
 
 
 Top data path
@@ -491,15 +491,15 @@ Budgets
    * - core cycle
      - 740.7 ps with 22 ps uncertainty, 5% derate
      - placed and routed timing at SS
-     - setup slack +31.8 ps tile, +58.8 ps top (sign-off)
+     - setup slack +31.8 ps tile, +60.5 ps top (sign-off, release 1.0)
    * - SLVT cells
      - at most 25% at each level
      - the project's cell count
-     - 10.8% tile, 7.5% top as placed
+     - 10.8% tile, 12.0% top as routed (release 1.0)
    * - static drop at 1.0x power
      - top 1.8%, tile 0.6%
      - sign-off and the flat analysis
-     - tile 0.46%, top not computed yet
+     - tile 0.46%, top 1.54% (sign-off); flat at 1.25x at most 1.90% (release 1.0)
 
 The level-2 unit of columns 0 and 1 stands over the channel between those columns, where the flow anchors
 its output register, not in column 1, and global routing still ended without overflow on the 120.96 um
