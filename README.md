@@ -75,9 +75,9 @@ The test command is `make check`. It runs sign-off's source checks, coverage and
 the project's own simulations, both layouts through detailed routing with sign-off's early checks on the
 placed databases, the floorplan and scan check, the equivalence proof of each final netlist against the
 RTL, and a check of each routed level for router markers, negative slack, unrouted nets and loose
-supply pins. It ends with a count of passed and failed steps. On a clean checkout at commit bbacc22,
-with an empty HOME, it passed 12 of 12 steps in 29 minutes on 15 cores, and its final DEFs of both
-levels were byte for byte those of runs tile-r1 and top-r2.
+supply pins. It ends with a count of passed and failed steps. On a clean checkout at commit 3834429,
+with an empty HOME, it passed 12 of 12 steps in 31 minutes on 15 cores, and its final DEFs of both
+levels were byte for byte those of the release run.
 
 `make signoff` builds both levels to GDS, runs both whole sign-off runs, then the project's own
 scripts (`make own_signoff`) and the hand-off views (`make handoff`). It resumes from saved results:
