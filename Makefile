@@ -52,6 +52,22 @@ tile_synth: build/srt_tile/synth/synth.v
 top_synth: build/srt_top/synth/synth.v
 synth: tile_synth top_synth
 
+# parasitics of a routed level from its final DEF, as sign-off extracts them: the source of the
+# tile's timing views, the top's view and the hand-off; the top reads the tile as its abstract
+FLOW_BLOCK_LEF_srt_tile =
+FLOW_BLOCK_LEF_srt_top = build/srt_tile/views/srt_tile.lef
+define parasitics
+build/$(1)/final.spef.sum: FORCE build/$(1)/final.def $(FLOW_BLOCK_LEF_$(1))
+	@$$(call checksum,build/$(1)/final.def flow/common/extract.tcl $(FLOW_BLOCK_LEF_$(1)))
+
+build/$(1)/final.spef: build/$(1)/final.spef.sum
+	@echo "$(1) parasitics"
+	@export FLOW_INPUT=build/$(1)/final.def FLOW_OUTPUT=build/$(1)/final $(if $(FLOW_BLOCK_LEF_$(1)),FLOW_BLOCK_LEF=$(FLOW_BLOCK_LEF_$(1))); \
+	$$(call run_logged,$$(EXTRACT) flow/common/extract.tcl,build/$(1)/final.spef.log)
+endef
+$(eval $(call parasitics,srt_tile))
+$(eval $(call parasitics,srt_top))
+
 # layout: $(call layout_stage,LEVEL,STAGE,INPUT,EXTRA_INPUTS)
 FLOW_SDC_srt_tile = constraints/srt_tile_flow.sdc
 FLOW_SDC_srt_top = constraints/srt_top_flow.sdc
@@ -184,21 +200,20 @@ runs/srt_top_drc_windows.txt: FORCE
 # corner (each written in a session of its own), the final netlists, parasitics, and the constraints
 # of each mode with every value written out.
 HANDOFF = build/handoff
-$(HANDOFF)/srt_top/srt_top_%.lib: build/srt_top/final.odb build/srt_tile/views/srt_tile_%.lib flow/srt_top/view_liberty.tcl \
-		constraints/srt_top.sdc constraints/srt_top_view.sdc
+$(HANDOFF)/srt_top/srt_top_%.lib: build/srt_top/final.odb build/srt_top/final.spef build/srt_tile/views/srt_tile_%.lib \
+		flow/srt_top/view_liberty.tcl constraints/srt_top.sdc constraints/srt_top_view.sdc
 	@echo "srt_top view $*"
 	@mkdir -p $(@D)
-	@export FLOW_CORNER=$* FLOW_INPUT=build/srt_top/final.odb FLOW_OUTPUT=$(@D)/srt_top_$* FLOW_TOP_LAYER=M7; \
+	@export FLOW_CORNER=$* FLOW_INPUT=build/srt_top/final.odb FLOW_SPEF=build/srt_top/final.spef \
+		FLOW_OUTPUT=$(@D)/srt_top_$* FLOW_TOP_LAYER=M7; \
 	$(call run_logged,$(PNR) flow/srt_top/view_liberty.tcl,$(@D)/srt_top_$*.log)
 $(HANDOFF)/srt_top/srt_top.lef: build/srt_top/final.odb flow/srt_top/view_lef.tcl
 	@mkdir -p $(@D)
 	@export FLOW_INPUT=build/srt_top/final.odb FLOW_OUTPUT=$(@D)/srt_top; \
 	$(call run_logged,$(PNR) flow/srt_top/view_lef.tcl,$(@D)/srt_top_lef.log)
-$(HANDOFF)/%/parasitics.spef: build/%/final.odb flow/common/spef.tcl
-	@echo "$* parasitics"
+$(HANDOFF)/%/parasitics.spef: build/%/final.spef
 	@mkdir -p $(@D)
-	@export FLOW_INPUT=build/$*/final.odb FLOW_OUTPUT=$(@D)/parasitics FLOW_TOP_LAYER=$(FLOW_TOP_LAYER_$*); \
-	$(call run_logged,$(PNR) flow/common/spef.tcl,$(@D)/parasitics.log)
+	cp $< $@
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1)_$(2).sdc: build/$(1)/final.odb flow/common/handoff_sdc.tcl constraints/$(1).sdc constraints/$(1)_$(2).sdc
 	@echo "$(1) constraints $(2)"

@@ -63,8 +63,9 @@ Hand-off views
      - equivalence proof against the RTL (``make equiv_tile``)
    * - parasitics, one SPEF per level
      - ``srt_<level>/parasitics.spef``
-     - ``make handoff`` (``flow/common/spef.tcl``)
-     - none
+     - ``make handoff``, a copy of ``build/<level>/final.spef`` (``flow/common/extract.tcl``), which
+       the Liberty views are written from
+     - none reads the file itself; the extraction is the one that sign-off's timing makes
    * - SDC of the functional and the scan shift mode, both levels
      - ``srt_<level>/srt_<level>_func.sdc``, ``srt_<level>_shift.sdc``
      - ``make handoff`` (``flow/common/handoff_sdc.tcl``), every value written out

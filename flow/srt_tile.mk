@@ -45,12 +45,13 @@ tile_report: build/srt_tile/report_placed.txt
 
 # timing views of the routed tile, one corner a session, and the abstract
 TILE_VIEWS = build/srt_tile/views/srt_tile.lef $(foreach corner,SS TT FF,build/srt_tile/views/srt_tile_$(corner).lib)
-build/srt_tile/views/inputs.sum: FORCE build/srt_tile/final.odb
-	@$(call checksum,build/srt_tile/final.odb flow/srt_tile/view_liberty.tcl flow/srt_tile/view_lef.tcl $(FLOW_COMMON) constraints/srt_tile.sdc constraints/srt_tile_view.sdc)
+build/srt_tile/views/inputs.sum: FORCE build/srt_tile/final.odb build/srt_tile/final.spef
+	@$(call checksum,build/srt_tile/final.odb build/srt_tile/final.spef flow/srt_tile/view_liberty.tcl flow/srt_tile/view_lef.tcl $(FLOW_COMMON) constraints/srt_tile.sdc constraints/srt_tile_view.sdc)
 
 build/srt_tile/views/srt_tile_%.lib: build/srt_tile/views/inputs.sum
 	@echo "srt_tile view $*"
-	@export FLOW_CORNER=$* FLOW_INPUT=build/srt_tile/final.odb FLOW_OUTPUT=build/srt_tile/views/srt_tile_$* FLOW_TOP_LAYER=M6; \
+	@export FLOW_CORNER=$* FLOW_INPUT=build/srt_tile/final.odb FLOW_SPEF=build/srt_tile/final.spef \
+		FLOW_OUTPUT=build/srt_tile/views/srt_tile_$* FLOW_TOP_LAYER=M6; \
 	$(call run_logged,$(PNR) flow/srt_tile/view_liberty.tcl,build/srt_tile/views/srt_tile_$*.log)
 
 build/srt_tile/views/srt_tile.lef: build/srt_tile/views/inputs.sum

@@ -3,7 +3,8 @@ source flow/common/libraries.tcl
 read_libraries $::env(FLOW_CORNER)
 read_db $::env(FLOW_INPUT)
 set_layout_rules
-extract_by_rules $platform/rcx_patterns.rules
+# the wires as sign-off extracts them (flow/common/extract.tcl)
+read_spef $::env(FLOW_SPEF)
 
 # the clock is propagated through the routed tree
 set ::clock_tree_built 1

@@ -4,7 +4,8 @@ read_libraries $::env(FLOW_CORNER)
 read_liberty build/srt_tile/views/srt_tile_$::env(FLOW_CORNER).lib
 read_db $::env(FLOW_INPUT)
 set_layout_rules
-extract_by_rules $platform/rcx_patterns.rules
+# the wires as sign-off extracts them (flow/common/extract.tcl)
+read_spef $::env(FLOW_SPEF)
 
 # the clocks are propagated through the routed trees
 set ::clock_tree_built 1
