@@ -19,12 +19,19 @@ top-r1      srt_top   7b6e539   GDS              +15.5     0        +5.2      0 
 top-r2      srt_top   80a28a1   GDS, sign-off    +60.5     0        +5.3      0         0      13,642       88,375
 tile-1.0    srt_tile  a99673a   GDS, release     +31.8     0        +9.6      0         0      3,699        23,287
 top-1.0     srt_top   a99673a   GDS, release     +60.5     0        +5.3      0         0      13,642       88,375
+top-r4      srt_top   a992355   GDS, record      +11.0     0        +5.2      0         0      13,901       89,351
+tile-1.1    srt_tile  a992355   GDS, release     +31.8     0        +9.6      0         0      3,699        23,287
+top-1.1     srt_top   5d5a40f   GDS, release     +11.0     0        +5.2      0         0      13,901       89,351
 ==========  ========  ========  ===============  ========  =======  ========  ========  =====  ===========  ======
 
 RTL freeze: commit 4b479d5, with 100% line and branch coverage at both levels. DRC is n/a until
 detailed routing. The cells of top-r1 count every component of its DEF, fill and
 taps included, since its placed area was not kept. The area and cells of top-r2 are sign-off's
-cell area (fill, decap and taps left out) and placed cells of the top alone. Records:
+cell area (fill, decap and taps left out) and placed cells of the top alone, as for the later top
+runs. Top-r4 is the top rebuilt on the tile's views written from sign-off's extraction, with the ECO
+stage's hold margin; its figures are sign-off's placement, slack, power and routing checks, run with
+``--record``. Tile-1.1 and top-1.1 are release 1.1, whose DEFs are byte for byte those of tile-r1 and
+top-r4. Records:
 
 - ``synthesis.rst``: first synthesis of both levels, cell counts, and the split of the merge unit.
 - ``placement.rst``: first placements of both levels, the tile outline after the scan swap.
@@ -34,12 +41,16 @@ cell area (fill, decap and taps left out) and placed cells of the top alone. Rec
   their causes, the second (top-r2) with SIGNOFF PASS, and the own scripts on its layout.
 - ``srt_top_flat_ir.txt``: the drop of the top's cells and of each tile instance per rail at 1.25
   times the power, from one flat solve of both levels, written by ``make flat_ir_report`` in the release
-  run.
-- ``signoff.csv``: the figures of the passing whole runs tile-r1 and top-r2, written by sign-off's
-  ``--record``; the release run's figures were compared with them and agree.
-- ``release.rst``: release 1.0, one clean-checkout ``make signoff`` with both whole sign-off runs given
-  ``--release`` (runs tile-1.0 and top-1.0, the layouts of tile-r1 and top-r2 rebuilt byte for byte),
-  the own scripts, the damaged inputs and the hand-off views.
-- ``srt_top_drc_windows.txt``: the top's rule-check windows of the release run's whole sign-off and of a
-  second draw, with their union, written by ``make runs/srt_top_drc_windows.txt``.
-- ``srt_tile_pins.txt``: the tile's pin order, written by ``make tile_pins`` from the release run.
+  1.1 run.
+- ``signoff.csv``: the figures written by sign-off's ``--record``: the tile's from its passing whole
+  run tile-r1, the top's from top-r2 and, for placement, slack, power and routing, from top-r4. Each
+  release's figures were compared with the record of its day and agree.
+- ``release.rst``: releases 1.1 and 1.0, each one clean-checkout ``make signoff`` with both whole
+  sign-off runs given ``--release``, the own scripts and the hand-off views: 1.1 (runs tile-1.1 and
+  top-1.1, the layouts of tile-r1 and top-r4 rebuilt byte for byte) and 1.0 (tile-1.0 and top-1.0, those
+  of tile-r1 and top-r2), with the damaged inputs.
+- ``srt_top_drc_windows.txt``: the top's rule-check windows of release 1.1's whole sign-off and of a
+  second draw on the same layout (top-r4), with their union, written by ``make
+  runs/srt_top_drc_windows.txt``.
+- ``srt_tile_pins.txt``: the tile's pin order, written by ``make tile_pins`` from the release 1.1 run,
+  the same as from release 1.0.
