@@ -1,5 +1,184 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 differs from release 1.0 in how the tile's Liberty views are written: from sign-off's
+extraction of the final DEF instead of the layout tool's own (1bea4a4), which made the views agree
+with flat timing. The top, which is placed and repaired on those views, was rebuilt on them (run
+top-r4), and its ECO stage now restores hold to the routing's margin (a992355). The release run
+rebuilt both levels from a clean checkout with an empty ``build/`` and signed each off with
+``--release``: ``SIGNOFF PASS`` at both levels, and every own script passes. The tile's DEF is byte
+for byte that of tile-r1, the top's that of top-r4.
+
+Run
+~~~
+
+The checkout was cloned at commit a992355 into a new, empty ``build/`` at 07:03 UTC, and ran
+``make signoff_tile SIGNOFF_FLAGS=--release`` and then ``make top_final``. The top's recorded figures
+were written meanwhile from the same layout in another checkout (top-r4, ``--only placement,slack,
+power,routing --record``) and committed as 5d5a40f, which changes only ``runs/signoff.csv``. The
+release checkout was moved to 5d5a40f before the top's sign-off began, and ran ``make signoff_top
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10``, which found the tile's results current and built nothing.
+``make own_signoff`` started five minutes into the top's sign-off, once that had written the netlist
+and parasitics that the own scripts read. Its flat power script then failed, since it compares its
+figures with sign-off's report, which did not yet exist. ``make own_signoff`` was run again, whole,
+after the top's sign-off had ended, and ``make handoff`` beside it.
+
+=========================================  ==========  =========  ==============================
+step                                       commit      wall time  result
+=========================================  ==========  =========  ==============================
+tile, synthesis to GDS and views           a992355     3 min      final DEF as tile-r1
+tile whole sign-off, ``--release``         a992355     17 min     SIGNOFF PASS srt_tile: 28 passed
+top, synthesis to GDS                      a992355     31 min     final DEF as top-r4
+top whole sign-off, ``--release -j 10``    5d5a40f     98 min     SIGNOFF PASS srt_top: 30 passed
+``make own_signoff``, first                5d5a40f     102 min    10 of 11, flat power without
+                                                                  sign-off's report
+``make own_signoff``, again                5d5a40f     75 min     11 of 11 pass
+``make handoff``                           5d5a40f     4 min      every view written
+second DRC draw, ``--seed 2``              a992355     89 min     0 beyond the stock rules
+=========================================  ==========  =========  ==============================
+
+From the empty ``build/`` to the end of the top's sign-off the levels took 2 hours 31 minutes of wall
+time, with the first own scripts and the second DRC draw sharing the 15 cores. The second DRC draw ran
+in the other checkout on the GDS of top-r4, which has the same DEF as top-1.1 and whose GDS ``strmcmp``
+found equal to the release's (the files differ only in their time stamps).
+
+::
+
+    SIGNOFF PASS srt_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Figures
+~~~~~~~
+
+================================  ==========================  ==========================
+figure                            release 1.1                 release 1.0 (top-r2)
+================================  ==========================  ==========================
+tile setup SS / hold FF           +31.8 / +9.6 ps             +31.8 / +9.6 ps
+top setup SS / TT / FF            +11.0 / +179.0 / +237.6 ps  +60.5 / +180.1 / +225.3 ps
+top hold SS / TT / FF             +19.6 / +10.7 / +5.2 ps     +19.9 / +10.2 / +5.3 ps
+top shift setup SS                +368.5 ps                   +414.3 ps
+tile IR drop                      0.46% of 0.6%               0.46%
+top IR drop, sign-off             1.45% of 1.8%               1.54%
+power, workload, TT               11.09 / 190.5 mW            11.09 / 188.1 mW
+placed cells                      23,287 / 89,351             23,287 / 88,375
+cell area of the top              13,901 um2                  13,642 um2
+wire length                       181,301 / 1,461,880 um      181,301 / 1,396,536 um
+clock skew / port register skew   101.4 / 25.8 ps at SS       85.7 / 4.8 ps
+DRC beyond the stock rules        0 / 0                       0 / 0
+record                            17 of 17 within 2%          17 of 17 within 2%
+flat timing, worst setup / hold   +11.0 / +5.2 ps             +31.8 / +5.3 ps
+flat timing across the boundary   +5.7 ps hold at FF          +11.9 ps
+view check                        12 of 12, within 0.6 ps     fails, up to +5.7 ps
+flat power                        182.6 mW                    180.1 mW
+flat drop, worst                  1.81% (VSS, top's cells)    1.90%
+configuration spread              196.3 ps (0.26 periods)     161.7 ps (0.22 periods)
+scan shift, every chain           4 tile, 45 top chains       the same
+================================  ==========================  ==========================
+
+Top-r4's setup and hold
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The views from sign-off's extraction give the tile's outputs less delay than the earlier ones, and
+the top's timing-driven placement came out differently on them: 2.7% more wire at global placement,
+and -16.3 ps of setup after placement repair against +19.8 ps for top-r2. The worst setup path at
+sign-off is now ``g_region[6].u_input_port.port_data[223]`` to ``g_region[6].u_filter.drive_data[223]``,
+a wire of about 400 um from the west edge to the easternmost tile column, +11.0 ps. Routing left
+hold at +3.5 ps at FF on the layout tool's extraction, on a scan shift path, under the 5 ps margin that
+it repairs to on global-route wires. The ECO stage, which had repaired only misses, now repairs when
+hold is under that margin and aims for 6 ps (a992355). Its three rounds brought hold to +6.6 ps on the layout tool's
+extraction and took setup from +21.1 to +1.3 ps on it. They added 1,079 cells: 6 hold buffers, and
+743 slew buffers and 330 wire repeaters for the limits that the first round's new routes broke.
+Sign-off, on its own extraction, reads +11.0 ps of setup and +5.2 ps of hold.
+
+The worst hold at FF, +5.247 ps against top-r2's +5.268 ps, is now the scan input of
+``g_region[5].u_filter.drive_data[0]``, whose chain neighbour ``g_region[3].u_filter.drive_data[255]``
+is clocked from the west tap and it from the east tap, 53 ps later. It is the only endpoint under
++6.4 ps at sign-off, and the layout tool's extraction reads it above +6.6 ps. That is 0.02 ps less than
+top-r2's, so the hold of release 1.0 was not kept; the ECO stage's aim would have to allow for the
+difference between the two extractions to keep it.
+
+View check
+~~~~~~~~~~
+
+``make view_check`` compares, for each of the 4,520 tile pins, the worst slack through the pin with the
+tile's views and flat with every tile instance's own parasitics. With views from sign-off's extraction
+every pin agrees within 0.6 ps:
+
+===========  ==========  ==============================================
+corner       direction   worst, view minus flat
+===========  ==========  ==============================================
+SS setup     into        +0.3 ps, ``g_region[7].u_tile/in_data[125]``
+SS setup     out of      -0.2 ps, ``g_region[2].u_tile/out_data[176]``
+SS setup     scan        +0.3 ps, ``g_region[6].u_tile/scan_in[3]``
+FF hold      into        -0.1 ps, ``g_region[7].u_tile/in_data[75]``
+FF hold      out of      +0.6 ps, ``g_region[3].u_tile/out_data[94]``
+FF hold      scan        +0.2 ps, ``g_region[0].u_tile/scan_out[1]``
+===========  ==========  ==============================================
+
+The views keep the 5% derates on the check arcs, as in release 1.0 (below).
+
+Flat drop and power
+~~~~~~~~~~~~~~~~~~~
+
+``make flat_power`` simulated both final netlists together under the top bench's workload and timed
+every cell's power at TT: 182.6 mW, of which 101.8 mW in the top's cells and 10.09 to 10.11 mW in each
+tile, with the simulation's activity on 100% of 282,047 driver pins. ``make flat_ir`` solved both supply
+networks in one piece at 1.25 times that power (``runs/srt_top_flat_ir.txt``). Every instance and rail
+is under 3%:
+
+==================  ==============  ==============  ==============  ==============
+cells               VDD, flat       VDD, additive   VSS, flat       VSS, additive
+==================  ==============  ==============  ==============  ==============
+top's own           1.23%           1.23%           1.81%           1.81%
+g_region[0]         1.19%           2.21%           1.30%           0.83%
+g_region[1]         1.19%           2.22%           1.29%           0.82%
+g_region[2]         1.25%           2.01%           0.97%           1.36%
+g_region[3]         1.23%           2.02%           0.92%           1.34%
+g_region[4]         1.14%           1.24%           0.99%           1.69%
+g_region[5]         1.14%           1.25%           0.98%           1.67%
+g_region[6]         1.24%           1.03%           0.99%           1.61%
+g_region[7]         1.24%           1.04%           0.98%           1.58%
+==================  ==============  ==============  ==============  ==============
+
+The additive figure is sign-off's drop at a tile's supply pins plus the tile's own, times 1.25. Its
+trend from west to east is that of release 1.0 and has the same cause, the lumped tile current in
+sign-off's top run (below). The worst point is again VSS at the west edge, and the study of the same
+inputs (``runs/srt_top_flat_ir_study.txt``, release 1.1) repeats release 1.0's findings: VSS column 1
+feeds 94 mA against 41 mA at column 9, and the M8 share of two VSS straps in three is the best of the
+three tried (one in two gives 2.10% at the worst point, one in three 2.62%).
+
+Own scripts
+~~~~~~~~~~~
+
+``make own_signoff`` (second run): scan flush (tile 9 items, top 97), four-state reset (6, 10), clock
+figures (10, 30; SLVT share 10.8% and 10.3%), flat timing (48), flat power (33), flat drop (25), view
+check (12) and configuration spread (32; widest 196.3 ps at SS, 0.26 core periods, 104.3 ps at FF)
+pass: ``own_signoff: 11 passed, 0 failed``. The flat power script splits the tiles over its sessions by
+the load, so its item count differs from the first run's 35 by two session items; its figures are the
+same. ``make handoff`` wrote every view of both levels, the top's Liberty from the same extraction as
+the tile's.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The first ``make own_signoff`` started before the top's sign-off had ended, and its flat power
+  script failed for want of sign-off's report. The second, whole, passed.
+- ``make signoff`` did not run as one command. Its parts ran in one checkout in order, with the
+  record committed between the top's layout and its sign-off, as above.
+- The damaged-input runs were not repeated: ``checks/`` has changed since release 1.0 only by the
+  targets that write reports under ``runs/``, and ``make own_faults_tile`` and ``make own_faults_top``
+  caught 5 of 5 and 10 of 10 then.
+- Sign-off's DRC read 348 of the top's 1,176 windows over the two draws; the rest were not checked.
+- Flat power has no glitch power and averages the whole workload run; the flat drop is static, with
+  ideal feed points and no package.
+- The top's setup margin fell from +60.5 to +11.0 ps and its hold from +5.268 to +5.247 ps against
+  release 1.0.
+
 Release 1.0
-===========
+-----------
 
 The release run rebuilt both levels from a clean checkout with an empty ``build/`` and signed each off
 with ``--release``, so that no item could stay open and every recorded figure was compared with
@@ -10,7 +189,7 @@ By the release's own rule the design is therefore not signed off in full, and th
 from this routed database.
 
 Run
----
+~~~
 
 The checkout was cloned and ``build/`` emptied at commit e21a200. The first part built the tile from
 synthesis to GDS and its views and signed it off (``SIGNOFF PASS srt_tile``, 1,509 s). The top had been
@@ -52,7 +231,7 @@ sign-off was stopped. Other runs shared the 15 cores throughout.
     SIGNOFF PASS srt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Figures
--------
+~~~~~~~
 
 ================================  ==========================  ==========================
 figure                            release run                 tile-r1, top-r2
@@ -87,7 +266,7 @@ stage repairs hold to a margin of 5 ps on its own extraction, and the ECO stage 
 misses, so a short flop-to-flop path ends close to that margin.
 
 Flat drop and power
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``make flat_power`` simulated the top's and the tile's final netlists together under the top bench's
 workload test (1,165 ns, the bench passing) and timed every cell's power at TT with each instance's own
@@ -134,7 +313,7 @@ three is the right one: one in two gives 2.22% there and one in three 2.84%
 would lower it. The grid is not changed.
 
 View check
-----------
+~~~~~~~~~~
 
 ``make view_check`` times the routed top twice, with the tile's Liberty view of the corner and flat
 with every tile instance's own parasitics, the flat session reading the constraints as the first one
@@ -169,7 +348,7 @@ hold, and the views were restored. A derate of the tile's check arcs in the top'
 negative and scaling them loosens them.
 
 DRC windows
------------
+~~~~~~~~~~~
 
 Sign-off's rule check reads 236 of the top's 1,176 windows in each draw. The whole run and a second
 draw with ``--seed 2`` on the same GDS read 349 distinct windows together, 29.7% of the die
@@ -177,7 +356,7 @@ draw with ``--seed 2`` on the same GDS read 349 distinct windows together, 29.7%
 beyond the 16 rules that stock blocks break too.
 
 What failed or went unchecked
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``make view_check`` fails, as above. It is the one own script that does not pass, so by the
   release's rule the design is not signed off in full, although both levels give ``SIGNOFF PASS``.
