@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Greywacke-SRT is delivered as the hard block ``srt_top``, 485.784 x 231.12 um in ASAP7 (run top-r2),
+Greywacke-SRT is delivered as the hard block ``srt_top``, 485.784 x 231.12 um in ASAP7 (run top-1.1),
 with eight placements of the hardened tile ``srt_tile``, 108.0 x 54.0 um (run tile-r1), inside it. It
 takes the object streams of eight detector regions from the link layer on its west edge and gives the
 global top eight objects to the decision logic on its east edge. An APB3 register block on its own clock
@@ -9,10 +9,12 @@ sets a momentum threshold and an object mask per region and reports errors. The 
 specification (``doc/interface.rst``) defines every port and register. These notes give what the chip
 around the block receives and what it must provide.
 
-Every figure below names the run that made it. Run tile-r1 (commit 8702496) is the signed-off tile and
-run top-r2 (commit 80a28a1) the signed-off top, built on it. The release 1.0 run (tile-1.0 and top-1.0,
-``runs/release.rst``) rebuilt both layouts from a clean checkout, byte for byte the same DEFs, and
-signed them off again with the same figures. ``runs/README.rst`` lists every run.
+Every figure below names the run that made it. Run tile-r1 (commit 8702496) is the signed-off tile.
+Release 1.1 (tile-1.1 and top-1.1, ``runs/release.rst``) rebuilt both levels from a clean checkout and
+signed them off with ``--release``: the tile's DEF is byte for byte that of tile-r1, and the top's that
+of run top-r4, which was built on the tile's views from sign-off's extraction. The earlier top, top-r2
+(release 1.0), has the same floorplan, pins, tile placements and scan chains. ``runs/README.rst``
+lists every run.
 
 
 Hand-off views
@@ -31,11 +33,11 @@ Hand-off views
    * - GDS of the top, with the tile's GDS merged into its eight instances
      - ``srt_top/srt_top.gds``
      - ``make top_final``, GDS stage (``flow/srt_top/gds.py``)
-     - sign-off's LVS and DRC of ``srt_top`` (top-r2)
+     - sign-off's LVS and DRC of ``srt_top`` (top-1.1)
    * - GDS of the tile
      - ``srt_tile/srt_tile.gds``
      - ``make tile_final``, GDS stage (``flow/srt_tile/gds.py``)
-     - sign-off's LVS and DRC of ``srt_tile`` (tile-r1)
+     - sign-off's LVS and DRC of ``srt_tile`` (tile-1.1)
    * - abstract LEF of the top
      - ``srt_top/srt_top.lef``
      - ``make handoff`` (``flow/srt_top/view_lef.tcl``)
@@ -43,7 +45,7 @@ Hand-off views
    * - abstract LEF of the tile
      - ``srt_tile/srt_tile.lef``
      - ``make tile_views`` (``flow/srt_tile/view_lef.tcl``)
-     - sign-off's macro check of ``srt_top``, against the LEF that the top was built with (top-r2)
+     - sign-off's macro check of ``srt_top``, against the LEF that the top was built with (top-1.1)
    * - Liberty of the top at SS, TT and FF
      - ``srt_top/srt_top_<corner>.lib``
      - ``make handoff`` (``flow/srt_top/view_liberty.tcl``, ``constraints/srt_top_view.sdc``)
@@ -51,8 +53,8 @@ Hand-off views
    * - Liberty of the tile at SS, TT and FF
      - ``srt_tile/srt_tile_<corner>.lib``
      - ``make tile_views`` (``flow/srt_tile/view_liberty.tcl``, ``constraints/srt_tile_view.sdc``)
-     - sign-off's macro check, pins against the LEF (top-r2); ``make view_check``, timing against
-       flat timing, which fails on output pins (see below)
+     - sign-off's macro check, pins against the LEF (top-1.1); ``make view_check``, timing against
+       flat timing at every tile pin (release 1.1, see below)
    * - final netlist of the top
      - ``srt_top/srt_top.v``
      - the top's final stage (``build/srt_top/final.v``)
@@ -85,14 +87,16 @@ at the chip cannot reach, since the chip's timer does not derate check arcs with
 kit has one set of extraction rules for every corner, so each level has one SPEF file that serves SS,
 TT and FF.
 
+The views are written from the level's SPEF, which the hand-off holds: the kit's extraction rules and
+cut resistances applied to the final DEF by OpenROAD, the extraction that sign-off's timing makes. The
+layout tool's own extraction gives the tile 9.5% more wire capacitance, and views written from it were
+up to 5.7 ps optimistic against flat timing on the tile's outputs (release 1.0).
+
 ``make view_check`` times the top with the tile's views and flat with every tile's own parasitics, and
-compares the worst slack through each of the 4,520 tile pins. Into the tile the views are within
-2.8 ps of flat at SS setup and within 2 ps at FF hold. Out of the tile they are up to 4.9 ps (SS,
-16 pins) and 5.7 ps (FF hold, 304 pins) optimistic, because the views are written from the layout
-tool's extraction, which gives the tile 9.5% more capacitance than sign-off's. Views written from
-sign-off's extraction agreed within 0.6 ps in a trial. Flat timing of the routed top
-(``make flat_timing``) times those paths with sign-off's parasitics and meets them, with +11.9 ps
-of hold at FF and +463.0 ps of setup at SS out of the tiles (release run).
+compares the worst slack through each of the 4,520 tile pins. Every pin agrees within 0.6 ps at SS
+setup and FF hold (release 1.1). Flat timing of the routed top (``make flat_timing``) meets every path
+across the tile boundary, the nearest being +5.7 ps of hold at FF from ``scan_in[25]`` into a tile and
++19.2 ps of hold out of the tiles (release 1.1).
 
 ASAP7 has no LVS deck, so sign-off's LVS traces the GDS's metal and vias to the cells' pins without
 extracting devices. At the top it traces to the tiles' pins and leaves their inside to the tile's own
@@ -105,8 +109,8 @@ clock tree with a procedure of the sign-off tool, which is not part of the hand-
 The timing model of the top leaves out every exception that ends at named pins. The 600 ps
 ``set_max_delay -ignore_clock_latency`` bounds of the configuration and STATUS crossings and their hold
 false paths are therefore not in it. These paths lie wholly inside the block and were met at sign-off
-(top-r2), and the widest configuration register spreads its bits over 161.7 ps at SS
-(``make config_spread``, top-r2). The chip must constrain instead:
+(top-1.1), and the widest configuration register spreads its bits over 196.3 ps at SS
+(``make config_spread``, release 1.1). The chip must constrain instead:
 
 - ``clk_core`` and ``clk_apb`` as asynchronous clock groups, so that no chip-level analysis relates them
   through the block,
@@ -122,7 +126,7 @@ Tile pin order
 ``runs/srt_tile_pins.txt`` lists the tile's 566 signal pins from west to east, each with its layer, its
 edge coordinate (the distance of the pin centre from the tile's west corner along the south edge) and
 the register or port of ``srt_top`` on the other side. ``make tile_pins`` writes it from the tile's
-final DEF (tile-r1) and the top's final netlist (top-r2). The generator traces every pin through the
+final DEF (tile-r1) and the top's final netlist (top-1.1). The generator traces every pin through the
 netlist in all eight instances and stops if a pin follows a different rule in any region.
 
 Every pin is on the south edge, 305 on M3 and 261 on M5, from 1.017 um to 107.004 um at a pitch of
@@ -172,7 +176,7 @@ region  column  row     orientation  origin x, y um   port edge at y um
 6, 7    3       S, N    MX, R0       365.904          55.08, 176.04
 ======  ======  ======  ===========  ===============  ====================
 
-The south row's origins are at y = 1.08 um and the north row's at y = 176.04 um (top-r2).
+The south row's origins are at y = 1.08 um and the north row's at y = 176.04 um (top-1.1).
 
 
 Clocks
@@ -181,13 +185,13 @@ Clocks
 ============  ==================  ==========  ========  ====================================
 clock         pin                 functional  shift     insertion at SS / TT / FF
 ============  ==================  ==========  ========  ====================================
-``clk_core``  south edge, M5,     740.7 ps    10 ns     395.3 / 305.2 / 253.6 ps
+``clk_core``  south edge, M5,     740.7 ps    10 ns     403.7 / 315.8 / 266.5 ps
               x = 243.036 um
-``clk_apb``   south edge, M5,     10 ns       10 ns     162.1 / 119.3 / 94.7 ps
+``clk_apb``   south edge, M5,     10 ns       10 ns     180.8 / 132.1 / 105.0 ps
               x = 242.652 um
 ============  ==================  ==========  ========  ====================================
 
-The insertion delay is sign-off's mean clock arrival at the top's registers from the pin (run top-r2).
+The insertion delay is sign-off's mean clock arrival at the top's registers from the pin (run top-1.1).
 The tile's own insertion from its clock pin is 174.2, 128.5 and 102.5 ps (run tile-r1). The two clocks
 are asynchronous to each other in both modes. Sign-off models each clock pin as driven by a BUFx4 cell.
 
@@ -196,10 +200,12 @@ along it as a trunk, with one tap buffer per column (``clock_tap_0`` to ``clock_
 tile clock pins and the spine registers of that column. Each tap's tree is balanced to the tile's
 measured insertion delay. In run top-r1 the clock at a tile's registers and the mean clock at the spine
 registers of its region differed by at most 5.7 ps at SS (region 4), and by at most 2.6 ps at FF for
-regions 0 to 3. Run top-r2 has no table per region. Its clock reaches the eight tiles' clock pins
-between 236.5 and 249.6 ps at SS (``make clock_figures_top``), and flat timing across the tile boundary
-leaves +11.9 ps of hold at FF and +208.1 ps of setup at SS. The skew over all the top's registers is
-85.7 ps at SS, which includes the deliberate offsets of the port registers (top-r2). ``clk_apb`` has its
+regions 0 to 3. Later runs have no table per region. In top-1.1 the clock reaches the eight tiles'
+clock pins between 238.9 and 263.1 ps at SS, the west four within 3.2 ps and the east four within
+7.4 ps of each other (``make clock_figures_top``, release 1.1), and flat timing across the tile
+boundary leaves +19.2 ps of hold at FF out of the tiles, +56.9 ps into them from the spine, and
++208.2 ps of setup at SS. The skew over all the top's registers is 101.4 ps at SS, which includes the
+deliberate offsets of the port registers (top-1.1). ``clk_apb`` has its
 own small tree in the register block.
 
 
@@ -252,9 +258,9 @@ APB outputs                                               ``clk_apb``           
 
 Every object and result bit has a register at its pin. The object port registers are clocked 60 ps
 before the mean arrival and the result registers 30 ps after it, so that the ports meet hold at a
-minimum delay of 0 under the derates. Sign-off's port register skew is 4.8 ps at SS, against a limit
-of 5% of the period, 37.0 ps (top-r2). Outputs are characterized with a load of 10 fF and inputs with a
-BUFx4 driver.
+minimum delay of 0 under the derates. Sign-off's port register skew is 25.8 ps at SS, against a limit
+of 5% of the period, 37.0 ps (top-1.1; 4.8 ps in top-r2). Outputs are characterized with a load of
+10 fF and inputs with a BUFx4 driver.
 
 
 Link layer
@@ -290,15 +296,15 @@ bits              chains                       clock         flip-flops   polari
 44                register block               ``clk_apb``   382          upright
 ================  ===========================  ============  ===========  ============
 
-The lengths are those of the stitching in runs tile-r1 and top-r2, 4,241 flip-flops per tile and
-17,544 in the top. ``make scan_flush_tile`` and ``make scan_flush_top`` shifted through every chain of
+The lengths are those of the stitching in runs tile-r1, top-r2 and top-1.1 alike, 4,241 flip-flops
+per tile and 17,544 in the top. ``make scan_flush_tile`` and ``make scan_flush_top`` shifted through every chain of
 those layouts with the simulator and found the polarity given, where an inverting chain returns the
 complement of the bits shifted in. Every chain stays in one clock domain, and no chain ends on the
 first stage of a synchronizer.
 
 Both clocks shift at 100 MHz. The longest chain has 1,431 flip-flops, so one load takes 14.31 us. The
-shift mode is signed off with 3 ns budgets on the scan pins and has +414.3 ps of setup at SS and
-+5.3 ps of hold at FF (top-r2). ``scan_en`` is common to all chains and is held constant in both
+shift mode is signed off with 3 ns budgets on the scan pins and has +368.5 ps of setup at SS and
++5.2 ps of hold at FF (top-1.1). ``scan_en`` is common to all chains and is held constant in both
 sign-off modes (0 functional, 1 shift), so no path from it is timed at sign-off. The chip must hold it
 low in functional operation and change it only while both clocks are stopped, with at least one shift
 period before the next clock edge. Layout buffered its tree against a 150 ps budget on ``clk_core`` and
@@ -324,7 +330,8 @@ south  ``rst_apb_n``, ``clk_apb``, ``clk_core``, ``rst_core_n`` and ``scan_en`` 
 north  none
 =====  ===============================================================================================
 
-Signals use M1 to M7 inside the block. M8 and M9 carry power only. Positions are those of run top-r2.
+Signals use M1 to M7 inside the block. M8 and M9 carry power only. Positions are those of runs top-r2
+and top-1.1, which agree.
 
 
 Power and bumps
@@ -338,20 +345,20 @@ block's supply pins in the abstract.
 ====  ==============================  ==================  =====  ========================
 rail  columns, x = 17.92 + 50i um     rows, y um          bumps  mean current per bump
 ====  ==============================  ==================  =====  ========================
-VDD   even, i = 0, 2, 4, 6, 8         15.6 + 50j,         25     10.7 mA
+VDD   even, i = 0, 2, 4, 6, 8         15.6 + 50j,         25     10.9 mA
                                       j = 0 to 4
-VSS   odd, i = 1, 3, 5, 7, 9          15.6 + 50j,         25     10.7 mA
+VSS   odd, i = 1, 3, 5, 7, 9          15.6 + 50j,         25     10.9 mA
                                       j = 0 to 4
 ====  ==============================  ==================  =====  ========================
 
-The block draws 188.1 mW on the peak workload at the typical corner (0.7 V), 268.6 mA per rail, of which
-88.7 mW in the eight tiles at the tile bench's activity (run top-r2). At 1.25 times that power a bump
-carries 13.4 mA on average. Simulated flat under the top bench's workload, the block draws 180.1 mW,
-10.1 mW in each tile (``make flat_power``, release run). One static solve of both supply networks from
-the bump feed points down to every tile's rails, at 1.25 times that power, gives at most 1.90% of
-drop (VSS, the top's own cells at the west edge) and at most 1.33% at any tile instance
-(``runs/srt_top_flat_ir.txt``, release run), against 3%. Sign-off's own runs hold the top mesh to
-1.8% (1.54% measured, top-r2) and the tile to 0.6% (0.46%, tile-r1). The west edge is the worst for
+The block draws 190.5 mW on the peak workload at the typical corner (0.7 V), 272.1 mA per rail, of which
+88.7 mW in the eight tiles at the tile bench's activity (run top-1.1). At 1.25 times that power a bump
+carries 13.6 mA on average. Simulated flat under the top bench's workload, the block draws 182.6 mW,
+10.1 mW in each tile (``make flat_power``, release 1.1). One static solve of both supply networks from
+the bump feed points down to every tile's rails, at 1.25 times that power, gives at most 1.81% of
+drop (VSS, the top's own cells at the west edge) and at most 1.30% at any tile instance
+(``runs/srt_top_flat_ir.txt``, release 1.1), against 3%. Sign-off's own runs hold the top mesh to
+1.8% (1.45% measured, top-1.1) and the tile to 0.6% (0.46%, tile-1.1). The west edge is the worst for
 VSS because the last VSS bump column is 68 um from that edge, against 18 um for VDD; the east edge is
 the mirror case for VDD but draws less current.
 The chip's own drop to the bumps is not part of this budget.
@@ -366,22 +373,23 @@ Remaining weaknesses
 
    * - weakness
      - figure, run
-   * - The tile's Liberty views are written from the layout tool's extraction, which gives 9.5% more
-       wire capacitance than sign-off's, and are optimistic against flat timing on output pins.
-     - +5.7 ps at FF hold on 304 pins, +4.9 ps at SS on 16, ``make view_check``, release run
-   * - The top's hold margin at FF is small, on the scan input of a merge-tree register.
-     - +5.3 ps, top-1.0
+   * - The top's setup margin at SS is small, on an object bit's wire from its port register at the
+       west edge to the easternmost region's drive register.
+     - +11.0 ps, top-1.1 (+60.5 ps in top-r2)
+   * - The top's hold margin at FF is small, on the scan input of a filter register whose chain
+       neighbour is clocked from the other half of the spine.
+     - +5.2 ps, top-1.1
    * - The configuration spread is held to 1.9 core periods, the skew that the crossing's unit bench
        covers, not to a bound derived from the synchronizers' resolution window.
-     - 161.7 ps (0.22 periods) at SS, release run
+     - 196.3 ps (0.26 periods) at SS, release 1.1
    * - Sign-off's DRC checks a sample of windows of 10 um.
-     - 349 of 1,176 windows over two draws, top-1.0; 36 of 66, tile-1.0
+     - 348 of 1,176 windows over two draws, top-1.1 and top-r4; 36 of 66, tile-1.0
    * - The balance of the clock at each tile against its spine registers was recorded per region
        only for an earlier layout.
      - 5.7 ps at SS, top-r1
    * - Flat power has no glitch power and averages the whole workload run; the flat drop is static
        with ideal feed points.
-     - 180.1 mW, 1.90%, release run
+     - 182.6 mW, 1.81%, release 1.1
    * - No check reads the top's Liberty and LEF, the SPEF files or the written SDC as handed off.
      - ``make handoff``
 

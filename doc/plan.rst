@@ -453,8 +453,9 @@ current between them. M8 is limited to 2 um per strap, so the pitch is halved ra
 raised. As built, M8 is narrow straps close together, with two in three on VSS, since the west band
 lies 50 um further from its first VSS column than from its first VDD column; with a VDD and VSS pair
 every 5.4 um the west band's VSS drop read 2.3%. Sign-off's drop on the routed top (run top-r2) is
-1.39% on VDD and 1.54% on VSS. The workload's power from sign-off replaces the planning figure, and the project's flat analysis
-reports the sum at every tile instance at 1.25 times that power.
+1.39% on VDD and 1.54% on VSS. The workload's power from sign-off replaces the planning figure, and
+the project's flat analysis solves both levels' supply networks in one piece, with every cell at
+1.25 times its power, and reports each tile instance and rail.
 
 
 Budgets
@@ -491,15 +492,15 @@ Budgets
    * - core cycle
      - 740.7 ps with 22 ps uncertainty, 5% derate
      - placed and routed timing at SS
-     - setup slack +31.8 ps tile, +60.5 ps top (sign-off, release 1.0)
+     - setup slack +31.8 ps tile, +11.0 ps top (sign-off, release 1.1)
    * - SLVT cells
      - at most 25% at each level
      - the project's cell count
-     - 10.8% tile, 12.0% top as routed (release 1.0)
+     - 10.8% tile, 10.3% top as routed (release 1.1)
    * - static drop at 1.0x power
      - top 1.8%, tile 0.6%
      - sign-off and the flat analysis
-     - tile 0.46%, top 1.54% (sign-off); flat at 1.25x at most 1.90% (release 1.0)
+     - tile 0.46%, top 1.45% (sign-off); flat at 1.25x at most 1.81% (release 1.1)
 
 The level-2 unit of columns 0 and 1 stands over the channel between those columns, where the flow anchors
 its output register, not in column 1, and global routing still ended without overflow on the 120.96 um

@@ -142,23 +142,33 @@ These cover what sign-off does not measure. A check that cannot run fails.
      - both levels pass
    * - flat timing (``make flat_timing``)
      - setup and hold across both levels with extracted parasitics, both modes, SS and FF
-     - passes, worst setup +31.8 ps (inside a tile, SS), worst hold +5.3 ps (FF), worst hold across
-       the tile boundary +11.9 ps, run top-r2 (48 items)
+     - passes, worst setup +11.0 ps (SS), worst hold +5.2 ps (FF), worst hold across the tile
+       boundary +5.7 ps, release 1.1 (48 items)
    * - flat IR analysis (``make flat_ir``)
-     - drop of the top mesh at each tile instance's supply pins and the tile's own worst drop added,
-       at 1.25 times the workload power, per instance and rail (at most 3%)
-     - passes, worst 2.21% (``g_region[1].u_tile``, VDD), run top-r2; the report per instance is
-       ``runs/srt_top_flat_ir.txt``
+     - one static solve of both supply networks from the bump feed points through the top's mesh to
+       every tile instance's grid and rails, every cell drawing 1.25 times its flat power, per
+       instance and rail (at most 3%)
+     - passes, worst 1.81% (the top's own cells, VSS), tiles at most 1.30%, release 1.1; the report
+       per instance is ``runs/srt_top_flat_ir.txt``
    * - configuration spread (``make config_spread``)
      - spread of each configuration register's bit arrivals at the core's first synchronizer stage,
        against clk_core's insertion at each flip-flop, at SS and FF; at most 1.9 core periods, the
        skew that the crossing's unit bench covers
-     - passes, widest 0.22 core periods (161.7 ps, mask of region 0, SS), run top-r2
+     - passes, widest 0.26 core periods (196.3 ps, threshold of region 3, SS), release 1.1
+   * - flat power (``make flat_power``)
+     - both final netlists simulated together under the top bench's workload, every cell's power at TT
+       with each instance's own parasitics; full activity coverage, compared with sign-off's figure
+     - passes, 182.6 mW, 10.09 to 10.11 mW in each tile, 100% of 282,047 driver pins, release 1.1
+   * - tile views against flat timing (``make view_check``)
+     - the worst slack through each of the 4,520 tile pins timed with the tile's Liberty views and flat,
+       SS setup and FF hold; fails where a view is more than 2 ps optimistic
+     - passes, every pin within 0.6 ps, release 1.1 (release 1.0's views, from the layout tool's
+       extraction, failed by up to 5.7 ps)
    * - clock figures (``make clock_figures_tile``, ``_top``)
      - SLVT share of each final layout (at most 25%); insertion delay, skew and utilization per level,
        reported only
-     - passes: SLVT tile 10.8% (2,509 of 23,287 cells, run tile-r1), top 12.0% (10,563 of 88,375,
-       run top-r2)
+     - passes: SLVT tile 10.8% (2,509 of 23,287 cells, run tile-r1), top 10.3% (9,213 of 89,351,
+       release 1.1)
 
 Each check prints a line per item and a closing count, fails when an input is missing, and was seen
 to fail on a damaged copy of its input (``checks/faults/``). On the layouts of runs tile-r1 and top-r2,

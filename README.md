@@ -9,65 +9,64 @@ port and register is in `doc/interface.rst`.
 
 <img src="runs/srt_top_routed.png" alt="routed top" width="600">
 
-The routed top of release 1.0 (the layout of run top-r2): eight tiles in two rows about the spine,
+The routed top of release 1.1 (the layout of run top-r4): eight tiles in two rows about the spine,
 object pins on the west edge and results on the east edge.
 
-Release 1.0 built both levels from a clean checkout and signed each off with `--release`:
-`SIGNOFF PASS srt_tile` and `SIGNOFF PASS srt_top` (runs tile-1.0 and top-1.0, `runs/release.rst`).
-Their layouts are byte for byte those of runs tile-r1 and top-r2, and every sign-off figure equals
-theirs. The top's GDS holds the tile's GDS for its eight instances. Of the project's own scripts all
-pass but the check of the tile's timing views against flat timing, which finds them optimistic on
-output pins by up to 5.7 ps. By the release's rule the design is therefore not signed off in full.
-What is open is listed at the end of this page.
+Release 1.1 built both levels from a clean checkout and signed each off with `--release`:
+`SIGNOFF PASS srt_tile` and `SIGNOFF PASS srt_top` (runs tile-1.1 and top-1.1, `runs/release.rst`).
+Their layouts are byte for byte those of runs tile-r1 and top-r4. The top's GDS holds the tile's GDS
+for its eight instances. Every one of the project's own scripts passes, among them the check of the
+tile's timing views against flat timing. What is open is listed at the end of this page.
 
 ## Targets and measured results
 
-Sign-off figures are those of the release run, whose layouts were built at commit a99673a. The own
-scripts ran on the same build at commit 6feae28.
+Sign-off figures are those of the release 1.1 run, whose layouts were built at commit a992355 and
+signed off at 5d5a40f, which changes only the record. The own scripts ran on the same build at
+5d5a40f.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | PASS with `--release`, 28 checks, 6 not applicable | tile-1.0 |
-| top sign-off | SIGNOFF PASS | PASS with `--release`, 30 checks, 4 not applicable | top-1.0 |
-| core clock at SS, 0.63 V, 100 C | 740.7 ps | setup slack tile +31.8 ps, top +60.5 ps | tile-1.0, top-1.0 |
-| hold at FF | 0 ps | tile +9.6 ps, top +5.3 ps | tile-1.0, top-1.0 |
-| event rate | 4 cycles per event | 4.00 at both levels | sign-off bench, tile-1.0, top-1.0 |
-| tile latency | 6 cycles | 5 | sign-off bench, tile-1.0 |
-| tile cells | estimate 38,000, corrected to about 21,000 | 19,009 synthesized, 23,287 placed | tile-1.0 |
-| top cells | estimate 30,000, corrected to about 38,000 | 46,791 synthesized, 88,375 placed | top-1.0 |
-| cells at all levels | about 335,000 at N = 32 (8 x 38,000 + 30,000), corrected to about 206,000 (8 x 21,000 + 38,000) | 274,671 placed (8 x 23,287 + 88,375); 198,863 synthesized (8 x 19,009 + 46,791); N = 32, the largest legal N | tile-1.0, top-1.0 |
-| SLVT share | 25% per level | tile 10.8%, top 12.0% (10,563 of 88,375 cells) | `make clock_figures_tile`, `_top`, release run |
-| tile outline | 2:1, 60% at start, at most 5,832 um2 | 108.0 x 54.0 um (5,832 um2), 59.5% at start, 66.5% routed | tile-1.0 |
-| top outline, channels | at most 112,275 um2, 10 um channels | 485.784 x 231.12 um (112,274.4 um2), widest channel 9.94 um, 54.7% utilization | top-1.0, floorplan check |
-| tile IR drop | 0.6% at 1.0x power | 0.46% | tile-1.0 |
-| top IR drop | 1.8% at 1.0x power | 1.54% (VSS), fed at the bumps' M9 straps | top-1.0 |
-| flat IR, one solve over both levels | 3% per rail and instance at 1.25x power | worst 1.90% (VSS, the top's own cells at the west edge); tiles at most 1.33% on VDD (`g_region[2]`) and 1.32% on VSS (`g_region[0]`, `[1]`); `runs/srt_top_flat_ir.txt` | `make flat_ir`, release run |
-| power on the workload, TT | | tile 11.09 mW, top 188.1 mW (88.7 mW in the tiles at the tile bench's activity); 180.1 mW flat on the top bench's workload, 10.09 to 10.11 mW in each tile | tile-1.0, top-1.0; `make flat_power` |
-| port register skew | 5% of the period | 4.8 ps at SS (limit 37.0 ps) | top-1.0 |
-| configuration register spread | under 1.9 core periods | 0.22 periods (161.7 ps) at SS, 93.4 ps at FF | `make config_spread`, release run |
-| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage, tile-1.0, top-1.0 |
-| mutants | 26 of 30 and 14 of 20 | tile 30 and 20, top 29 and 19 | sign-off mutants, tile-1.0, top-1.0 |
-| DRC | no marker beyond the stock rules | 0 at both levels; the top in 349 of 1,176 windows over two draws | tile-1.0, top-1.0, `make top_drc_second_draw` |
-| equivalence of the final netlists | proved | both levels proved, the tile as a black box at the top | `make check` at 6feae28 |
-| flat timing across the hierarchy | no negative slack | worst setup +31.8 ps, worst hold +5.3 ps, across the tile boundary +11.9 ps (48 items) | `make flat_timing`, release run |
-| tile views against flat timing | within 2 ps, every tile pin | fails: out of the tiles up to +5.7 ps (FF hold, 304 pins) and +4.9 ps (SS setup, 16 pins), into them up to +2.8 ps (SS setup, 29 pins) | `make view_check`, release run |
-| scan shift through every chain | every chain | tile 4 chains, top 45 chains pass | `make scan_flush_tile`, `scan_flush_top`, release run |
+| tile sign-off | SIGNOFF PASS | PASS with `--release`, 28 checks, 6 not applicable | tile-1.1 |
+| top sign-off | SIGNOFF PASS | PASS with `--release`, 30 checks, 4 not applicable | top-1.1 |
+| core clock at SS, 0.63 V, 100 C | 740.7 ps | setup slack tile +31.8 ps, top +11.0 ps | tile-1.1, top-1.1 |
+| hold at FF | 0 ps | tile +9.6 ps, top +5.2 ps | tile-1.1, top-1.1 |
+| event rate | 4 cycles per event | 4.00 at both levels | sign-off bench, tile-1.1, top-1.1 |
+| tile latency | 6 cycles | 5 | sign-off bench, tile-1.1 |
+| tile cells | estimate 38,000, corrected to about 21,000 | 19,009 synthesized, 23,287 placed | tile-1.1 |
+| top cells | estimate 30,000, corrected to about 38,000 | 46,791 synthesized, 89,351 placed | top-1.1 |
+| cells at all levels | about 335,000 at N = 32 (8 x 38,000 + 30,000), corrected to about 206,000 (8 x 21,000 + 38,000) | 275,647 placed (8 x 23,287 + 89,351); 198,863 synthesized (8 x 19,009 + 46,791); N = 32, the largest legal N | tile-1.1, top-1.1 |
+| SLVT share | 25% per level | tile 10.8%, top 10.3% (9,213 of 89,351 cells) | `make clock_figures_tile`, `_top`, release 1.1 run |
+| tile outline | 2:1, 60% at start, at most 5,832 um2 | 108.0 x 54.0 um (5,832 um2), 59.5% at start, 66.5% routed | tile-1.1 |
+| top outline, channels | at most 112,275 um2, 10 um channels | 485.784 x 231.12 um (112,274.4 um2), widest channel 9.94 um, 54.9% utilization | top-1.1, floorplan check |
+| tile IR drop | 0.6% at 1.0x power | 0.46% | tile-1.1 |
+| top IR drop | 1.8% at 1.0x power | 1.45%, fed at the bumps' M9 straps | top-1.1 |
+| flat IR, one solve over both levels | 3% per rail and instance at 1.25x power | worst 1.81% (VSS, the top's own cells at the west edge); tiles at most 1.25% on VDD (`g_region[2]`) and 1.30% on VSS (`g_region[0]`); `runs/srt_top_flat_ir.txt` | `make flat_ir`, release 1.1 run |
+| power on the workload, TT | | tile 11.09 mW, top 190.5 mW (88.7 mW in the tiles at the tile bench's activity); 182.6 mW flat on the top bench's workload, 10.09 to 10.11 mW in each tile | tile-1.1, top-1.1; `make flat_power`, release 1.1 run |
+| port register skew | 5% of the period | 25.8 ps at SS (limit 37.0 ps) | top-1.1 |
+| configuration register spread | under 1.9 core periods | 0.26 periods (196.3 ps) at SS, 104.3 ps at FF | `make config_spread`, release 1.1 run |
+| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage, tile-1.1, top-1.1 |
+| mutants | 26 of 30 and 14 of 20 | tile 30 and 20, top 29 and 19 | sign-off mutants, tile-1.1, top-1.1 |
+| DRC | no marker beyond the stock rules | 0 at both levels; the top in 348 of 1,176 windows over two draws | tile-1.1, top-1.1, `make top_drc_second_draw` on top-r4 |
+| equivalence of the final netlists | proved | both levels proved, the tile as a black box at the top | `make check` at 92b5ece |
+| flat timing across the hierarchy | no negative slack | worst setup +11.0 ps, worst hold +5.2 ps, across the tile boundary +5.7 ps (48 items) | `make flat_timing`, release 1.1 run |
+| tile views against flat timing | within 2 ps, every tile pin | every pin within 0.6 ps at SS setup and FF hold | `make view_check`, release 1.1 run |
+| scan shift through every chain | every chain | tile 4 chains, top 45 chains pass | `make scan_flush_tile`, `scan_flush_top`, release 1.1 run |
 
 Run names refer to `runs/README.rst`. The estimates are those of the locked limits, whose cell ceilings
 are twice them. The corrected sizes are those of the specification's budget table (`doc/plan.rst`). The
 first synthesis put the tile at half its estimate with N already at its largest legal value, and the
 design review raised the top to about 38,000 cells for its flip-flops.
 
-## Release 1.0
+## Release 1.1
 
 The release's figures come from one clean checkout that ran the parts of `make signoff` in order,
-with both whole sign-off runs given `--release` (`runs/release.rst`): the layouts and sign-off runs at
-commit a99673a, the own scripts and hand-off views at 6feae28 to 5dc01a5, which change no input of
-either. Both levels and
-all eight tile placements are signed off by the `signoff` command, and `make handoff` wrote every view.
-Open at the release: the check of the tile's views against flat timing fails on 349 of 9,040 pin
-checks, so by the release's rule the design is not signed off in full. The other open items are listed
-at the end of this page.
+with both whole sign-off runs given `--release` (`runs/release.rst`): the layouts at commit a992355,
+the top's sign-off, the own scripts and the hand-off views at 5d5a40f, which adds only the top's
+record. Both levels and all eight tile placements are signed off by the `signoff` command, every own
+script passes, and `make handoff` wrote every view. The release differs from release 1.0 in its tile
+views, now written from sign-off's extraction, and in the top's layout, rebuilt on them: the top's
+setup margin at SS fell from +60.5 to +11.0 ps, and its hold at FF from +5.268 to +5.247 ps. The open
+items are listed at the end of this page.
 
 ## Building
 
@@ -75,9 +74,9 @@ The test command is `make check`. It runs sign-off's source checks, coverage and
 the project's own simulations, both layouts through detailed routing with sign-off's early checks on the
 placed databases, the floorplan and scan check, the equivalence proof of each final netlist against the
 RTL, and a check of each routed level for router markers, negative slack, unrouted nets and loose
-supply pins. It ends with a count of passed and failed steps. On a clean checkout at commit 3834429,
-with an empty HOME, it passed 12 of 12 steps in 31 minutes on 15 cores, and its final DEFs of both
-levels were byte for byte those of the release run.
+supply pins. It ends with a count of passed and failed steps. On a clean checkout at commit 92b5ece,
+with an empty HOME, it passed 12 of 12 steps in 46 minutes on 15 cores that other runs shared, and its
+final DEFs of both levels were byte for byte those of the release 1.1 run.
 
 `make signoff` builds both levels to GDS, runs both whole sign-off runs, then the project's own
 scripts (`make own_signoff`) and the hand-off views (`make handoff`). It resumes from saved results:
@@ -109,9 +108,10 @@ its inputs changes.
 
 The project needs the `signoff` command (1.6d), which is its sign-off: only `SIGNOFF PASS` signs a level
 off. Synthesis, layout, simulation and equivalence run on the machine's own tools, listed with their
-versions and steps in `tools/README.rst`. OpenROAD draws the layout pictures, Verilator runs the benches
-as sign-off does and the flat power simulation, OpenSTA times the own flat and view checks, SciPy
-solves the flat drop, and ImageMagick scales the pictures. The kit is ASAP7 from the OpenROAD flow's
+versions and steps in `tools/README.rst`. OpenROAD draws the layout pictures and extracts each
+level's parasitics for its timing views and the hand-off, Verilator runs the benches as sign-off does
+and the flat power simulation, OpenSTA times the own flat and view checks, SciPy solves the flat drop,
+and ImageMagick scales the pictures. The kit is ASAP7 from the OpenROAD flow's
 platforms.
 
 ## Contents
@@ -136,17 +136,17 @@ or a failing test, named in its commit.
 
 ## Open items
 
-- The tile's timing views are optimistic against flat timing on output pins: up to +4.9 ps at SS
-  setup (16 pins) and +5.7 ps at FF hold (304 pins), and up to +2.8 ps on 29 input pins at SS
-  (`make view_check`, release run). The views are written from the layout tool's extraction, which
-  gives the tile 9.5% more capacitance than sign-off's. Views written from sign-off's extraction
-  agreed within 0.6 ps in a trial; rewriting them moves the top's layout, so it waits for a later
-  release. Flat timing meets the same paths (+11.9 ps of hold across the tile boundary).
-- The top's hold margin at FF is 5.3 ps, on the scan input of a merge-tree register from its chain
-  neighbour. Routing repairs hold to a 5 ps margin and the ECO stage only repairs misses.
+- The top's setup margin at SS is +11.0 ps (top-1.1), against +60.5 ps in release 1.0. The tile's new
+  views changed the top's timing-driven placement; the worst path is an object bit's 400 um wire from
+  its port register at the west edge to the drive register of the easternmost region.
+- The top's hold margin at FF is +5.2 ps (top-1.1), 0.02 ps under release 1.0's, on the scan input of
+  a filter register whose chain neighbour is clocked from the other half of the spine. The ECO stage
+  repairs hold to 6 ps on the layout tool's extraction, which gives this path at least 1.3 ps more
+  hold than sign-off's.
 - The configuration spread is held to 1.9 core periods, the skew that the crossing's unit bench
   covers, rather than to a bound derived from the synchronizers' resolution window.
-- Sign-off's DRC reads a sample of windows: 349 of the top's 1,176 over two draws.
+- Sign-off's DRC reads a sample of windows: 348 of the top's 1,176 over two draws (top-1.1 and
+  top-r4, the same layout).
 - Flat power leaves out glitch power (no delays in the simulation) and averages the whole workload
   run, reset and drain included. The flat drop is static, with ideal feed points.
 - The hand-off has one SPEF per level, since one set of extraction rules serves every corner.
