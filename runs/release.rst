@@ -168,9 +168,9 @@ What failed or went unchecked
   script failed for want of sign-off's report. The second, whole, passed.
 - ``make signoff`` did not run as one command. Its parts ran in one checkout in order, with the
   record committed between the top's layout and its sign-off, as above.
-- The damaged-input runs were not repeated: ``checks/`` has changed since release 1.0 only by the
-  targets that write reports under ``runs/``, and ``make own_faults_tile`` and ``make own_faults_top``
-  caught 5 of 5 and 10 of 10 then.
+- ``make own_faults_tile`` and ``make own_faults_top`` ran again on release 1.1's build, beside the
+  clean-checkout CI check, and caught 5 of 5 (7 min) and 10 of 10 (46 min) damaged inputs, among them a
+  view arc cut short (view check, +20.7 ps) and a tile's currents times 20 (flat drop, 16.49%).
 - Sign-off's DRC read 348 of the top's 1,176 windows over the two draws; the rest were not checked.
 - Flat power has no glitch power and averages the whole workload run; the flat drop is static, with
   ideal feed points and no package.
