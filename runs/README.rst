@@ -24,7 +24,7 @@ tile-1.1    srt_tile  a992355   GDS, release     +31.8     0        +9.6      0 
 top-1.1     srt_top   5d5a40f   GDS, release     +11.0     0        +5.2      0         0      13,901       89,351
 trial-clr   srt_top   cf12a06   GDS, power       +46.4     0        +6.9      0         n/a    n/a          n/a
 top-r5      srt_top   cf12a06   GDS, sign-off    +34.7     0        +2.0      0         0      14,267       91,396
-top-r6      srt_top   0bf15fe   GDS, sign-off    +44.0     0        +8.0      0         0      14,444       91,490
+top-r6      srt_top   0bf15fe   GDS, record      +44.0     0        +8.0      0         0      14,444       91,490
 ==========  ========  ========  ===============  ========  =======  ========  ========  =====  ===========  ======
 
 RTL freeze: commit 4b479d5 for release 1.1 and 1361bae (the top's clock gates) since, each with 100%
@@ -39,7 +39,8 @@ top-r4. Trial-clr is the clock-gated top with clearing in place of masking (``po
 second checkout, and its slack and hold are the router's extraction after routing; only sign-off's
 power check ran on it. Top-r5 is the clock-gated top of release 1.2's RTL (commit 1361bae), whose whole
 sign-off run was given ``--record``. Top-r6 is the same RTL built by the flow of commit 0bf15fe; its
-whole sign-off run passed every check but the record, whose wire length was top-r5's. Records:
+first whole sign-off run passed every check but the record, whose wire length was top-r5's, and its
+second, given ``--record``, ended ``SIGNOFF PASS srt_top: 29 passed``. Records:
 
 - ``synthesis.rst``: first synthesis of both levels, cell counts, and the split of the merge unit.
 - ``placement.rst``: first placements of both levels, the tile outline after the scan swap.
@@ -57,7 +58,7 @@ whole sign-off run passed every check but the record, whose wire length was top-
 - ``srt_top_power_split.txt``: the top's own power by cell group, unit and instance name, top-r5
   against top-1.1, written by ``make power_split`` from sign-off's per-instance report.
 - ``signoff.csv``: the figures written by sign-off's ``--record``: the tile's from its passing whole
-  run tile-r1 and the top's from top-r5. Each release's figures were compared with the record of its
+  run tile-r1 and the top's from top-r6. Each release's figures were compared with the record of its
   day and agree.
 - ``release.rst``: releases 1.1 and 1.0, each one clean-checkout ``make signoff`` with both whole
   sign-off runs given ``--release``, the own scripts and the hand-off views: 1.1 (runs tile-1.1 and
