@@ -25,6 +25,8 @@ top-1.1     srt_top   5d5a40f   GDS, release     +11.0     0        +5.2      0 
 trial-clr   srt_top   cf12a06   GDS, power       +46.4     0        +6.9      0         n/a    n/a          n/a
 top-r5      srt_top   cf12a06   GDS, sign-off    +34.7     0        +2.0      0         0      14,267       91,396
 top-r6      srt_top   0bf15fe   GDS, record      +44.0     0        +8.0      0         0      14,444       91,490
+tile-1.2    srt_tile  c36abe0   GDS, release     +31.8     0        +9.6      0         0      3,699        23,287
+top-1.2     srt_top   c36abe0   GDS, release     +44.0     0        +8.0      0         0      14,444       91,490
 ==========  ========  ========  ===============  ========  =======  ========  ========  =====  ===========  ======
 
 RTL freeze: commit 4b479d5 for release 1.1 and 1361bae (the top's clock gates) since, each with 100%
@@ -40,7 +42,9 @@ second checkout, and its slack and hold are the router's extraction after routin
 power check ran on it. Top-r5 is the clock-gated top of release 1.2's RTL (commit 1361bae), whose whole
 sign-off run was given ``--record``. Top-r6 is the same RTL built by the flow of commit 0bf15fe; its
 first whole sign-off run passed every check but the record, whose wire length was top-r5's, and its
-second, given ``--record``, ended ``SIGNOFF PASS srt_top: 29 passed``. Records:
+second, given ``--record``, ended ``SIGNOFF PASS srt_top: 29 passed``. Tile-1.2 and top-1.2 are release
+1.2, one clean-checkout ``make signoff SIGNOFF_FLAGS=--release``, whose DEFs are byte for byte those of
+tile-r1 and top-r6. Records:
 
 - ``synthesis.rst``: first synthesis of both levels, cell counts, and the split of the merge unit.
 - ``placement.rst``: first placements of both levels, the tile outline after the scan swap.
@@ -49,21 +53,22 @@ second, given ``--record``, ended ``SIGNOFF PASS srt_top: 29 passed``. Records:
 - ``top_signoff.rst``: the top's two whole sign-off runs: the first with its four failing checks and
   their causes, the second (top-r2) with SIGNOFF PASS, and the own scripts on its layout.
 - ``srt_top_flat_ir.txt``: the drop of the top's cells and of each tile instance per rail at 1.25
-  times the power, from one flat solve of both levels, written by ``make flat_ir_report`` in the release
-  1.1 run.
+  times the power, from one flat solve of both levels, written by ``make flat_ir_report`` after the release
+  1.2 run, from its results.
 - ``power.rst``: the top's power split of release 1.1, the trial of clearing against masking, and
   the gated top's power.
 - ``top_gated.rst``: the gated top top-r5: its clock tree, the causes and fixes of the lost setup
   margin and of the port register skew of top-r4, the ECO's hold aim, and its sign-off figures.
-- ``srt_top_power_split.txt``: the top's own power by cell group, unit and instance name, top-r5
-  against top-1.1, written by ``make power_split`` from sign-off's per-instance report.
+- ``srt_top_power_split.txt``: the top's own power by cell group, unit and instance name, top-1.2
+  against top-1.1, written by ``make power_split`` from sign-off's per-instance reports.
 - ``signoff.csv``: the figures written by sign-off's ``--record``: the tile's from its passing whole
   run tile-r1 and the top's from top-r6. Each release's figures were compared with the record of its
   day and agree.
-- ``release.rst``: releases 1.1 and 1.0, each one clean-checkout ``make signoff`` with both whole
-  sign-off runs given ``--release``, the own scripts and the hand-off views: 1.1 (runs tile-1.1 and
-  top-1.1, the layouts of tile-r1 and top-r4 rebuilt byte for byte) and 1.0 (tile-1.0 and top-1.0, those
-  of tile-r1 and top-r2), with the damaged inputs.
+- ``release.rst``: releases 1.2, 1.1 and 1.0, each a clean-checkout ``make signoff`` with both whole
+  sign-off runs given ``--release``, the own scripts and the hand-off views: 1.2 (runs tile-1.2 and
+  top-1.2, the layouts of tile-r1 and top-r6 rebuilt byte for byte, as one command), 1.1 (tile-1.1 and
+  top-1.1, those of tile-r1 and top-r4) and 1.0 (tile-1.0 and top-1.0, those of tile-r1 and top-r2),
+  with the damaged inputs.
 - ``srt_top_drc_windows.txt``: the top's rule-check windows of release 1.1's whole sign-off and of a
   second draw on the same layout (top-r4), with their union, written by ``make
   runs/srt_top_drc_windows.txt``.

@@ -1,6 +1,98 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 gates the clocks of the top's spine registers: 41 clock gates on 11,256 of the top's
+17,544 flip-flops, with absent lists masked at the merge inputs (RTL freeze 1361bae), and a flow that
+places each gate at the centre of its registers, builds the gated trees before the column trees,
+stitches the chains by clock net and aims the ECO stage's hold at sign-off's extraction (cf12a06,
+0bf15fe). The tile is unchanged. The top's record was renewed from top-r6, the layout of the committed
+flow, by a whole sign-off run with ``--record`` (commit c36abe0, ``top_gated.rst``). The release run
+then rebuilt both levels from a clean checkout in one command and signed each off with ``--release``:
+``SIGNOFF PASS`` at both levels, and all 12 own scripts pass. The tile's DEF is byte for byte that of
+tile-r1, the top's that of top-r6.
+
+Run
+~~~
+
+A clean checkout of commit c36abe0, with ``build/`` a link to a new, empty folder and an empty
+``HOME``, ran ``make signoff SIGNOFF_FLAGS=--release`` as one command from 23:07 to 03:35 UTC: 4 hours
+28 minutes of wall time, exit status 0. No other run used the 15 cores meanwhile. The step times are
+read from the time stamps of each step's first and last files.
+
+=========================================  =========  ==========================================
+step                                       wall time  result
+=========================================  =========  ==========================================
+tile, synthesis to GDS and views           3 min      final DEF as tile-r1 (sha256 aacb9549e8bb)
+tile whole sign-off, ``--release -j 11``   15 min     SIGNOFF PASS srt_tile: 28 passed
+top, synthesis to GDS                      26 min     final DEF as top-r6 (sha256 bb7f259238da)
+top whole sign-off, ``--release -j 11``    104 min    SIGNOFF PASS srt_top: 30 passed
+``make own_signoff``                       117 min    12 of 12 pass
+``make handoff``                           4 min      every view written
+=========================================  =========  ==========================================
+
+::
+
+    SIGNOFF PASS srt_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own_signoff: 12 passed, 0 failed
+
+The top's sign-off judged the goal ``top_own_power_mw`` at 75.602 mW (at most 85 mW), and its 16
+recorded figures equal top-r6's record. The own scripts took longest in flat timing (58 minutes) and
+flat power (27 minutes). ``runs/srt_top_flat_ir.txt`` was written afterwards in
+the same checkout by ``make flat_ir_report`` from the run's results.
+
+Figures
+~~~~~~~
+
+===============================  ================================  ==========================
+figure                           release 1.2                       release 1.1
+===============================  ================================  ==========================
+tile setup SS / hold FF          +31.8 / +9.6 ps                   +31.8 / +9.6 ps
+top setup SS / TT / FF           +44.0 / +161.3 / +200.0 ps        +11.0 / +179.0 / +237.6 ps
+top hold SS / TT / FF            +21.7 / +11.8 / +8.0 ps           +19.6 / +10.7 / +5.2 ps
+top shift setup SS               +388.8 ps                         +368.5 ps
+top's own power, TT              75.6 mW (goal at most 85 mW)      101.8 mW
+clock / sequential / other       10.8 / 21.5 / 43.3 mW             16.2 / 38.9 / 46.7 mW
+power, workload, TT              11.09 / 164.3 mW                  11.09 / 190.5 mW
+tile IR drop                     0.46% of 0.6%                     0.46%
+top IR drop, sign-off            1.45% of 1.8%                     1.45%
+placed cells                     23,287 / 91,490                   23,287 / 89,351
+cell area of the top             14,444 um2                        13,901 um2
+wire length                      181,301 / 1,461,488 um            181,301 / 1,461,880 um
+clock skew / port register skew  78.8 / 13.8 ps at SS              101.4 / 25.8 ps at SS
+clock slew at registers, TT      23.7 ps                           25.9 ps
+top mutants                      28 of 30, 20 of 20                29 of 30, 19 of 20
+DRC beyond the stock rules       0 / 0; 236 of 1,176 top windows   0 / 0
+record                           16 of 16 within 2%                17 of 17 within 2%
+SLVT share of the top            11.3% (10,359 of 91,490 cells)    10.3%
+flat timing, worst setup / hold  +31.8 / +8.0 ps, 48 of 48 items   +11.0 / +5.2 ps
+flat timing across the boundary  +9.7 ps hold at FF, out of tiles  +5.7 ps hold at FF
+view check                       12 of 12, within 0.7 ps           12 of 12, within 0.6 ps
+flat power, top's cells          156.4 mW, 75.6 mW                 182.6 mW, 101.8 mW
+flat drop, worst                 1.83% (VSS, top's cells)          1.81% (VSS, top's cells)
+configuration spread             169.9 ps (0.23 periods)           196.3 ps (0.26 periods)
+scan shift, every chain          4 tile, 45 top chains             4 tile, 45 top chains
+scan load, then reset            res_data zero, 10 items           not run (no such check)
+===============================  ================================  ==========================
+
+The gates took 26.2 mW off the top's own power, 17.4 mW of it in flip-flops and 5.5 mW in the clock
+tree (``power.rst``, ``srt_top_power_split.txt``), and the top's margins rose at SS setup and FF hold.
+The flat drop did not fall with the power: its worst point, VSS under a hold buffer at the west edge
+where the object pins enter, reads 1.83% against 1.81%, while the top's VDD fell from 1.23% to 0.86%.
+Top-r5 read 1.62% at the same edge.
+
+What went unchecked
+~~~~~~~~~~~~~~~~~~~
+
+- Sign-off's DRC read 236 of the top's 1,176 windows. No second draw ran on the gated layout.
+- No check reads the hand-off's Liberty and LEF of the top, its SPEF files or its written SDC.
+- Both power figures leave out glitch power, and flat power averages the whole workload run.
+- One mutant of the gated top survives, the clock of region 1's capture gate inverted, which no
+  simulation without delays can show (``doc/verification.rst``).
+
 Release 1.1
 -----------
 
@@ -126,7 +218,7 @@ Flat drop and power
 ``make flat_power`` simulated both final netlists together under the top bench's workload and timed
 every cell's power at TT: 182.6 mW, of which 101.8 mW in the top's cells and 10.09 to 10.11 mW in each
 tile, with the simulation's activity on 100% of 282,047 driver pins. ``make flat_ir`` solved both supply
-networks in one piece at 1.25 times that power (``runs/srt_top_flat_ir.txt``). Every instance and rail
+networks in one piece at 1.25 times that power (``runs/srt_top_flat_ir.txt`` until release 1.2). Every instance and rail
 is under 3%:
 
 ==================  ==============  ==============  ==============  ==============

@@ -149,8 +149,10 @@ only its own registers' latencies. It was built in the second checkout from top-
 and the clean-checkout CI run of 0bf15fe rebuilt its final DEF byte for byte (and the tile's, as
 tile-r1). Its whole sign-off run (``-j 10``, without ``--record``, 97 minutes) ended ``SIGNOFF FAIL srt_top (not
 signed off): 29 passed; failed: record``. Every other check passed. The record check compares with
-top-r5's record, and the wire length, 1.461 m against 1.425 m, lies 2.6% off, outside its 2%. The
-record has not been renewed from top-r6, so top-r6 is not signed off here.
+top-r5's record, and the wire length, 1.461 m against 1.425 m, lies 2.6% off, outside its 2%. A
+second whole run on the same layout, given ``--record`` (``-j 12``, 94 minutes, commit c36abe0), ended
+``SIGNOFF PASS srt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``, with the
+same figures, and wrote top-r6's record. Release 1.2 rebuilt this layout (``release.rst``).
 
 ==========================  ===========  ===========  ===========
 figure                      top-1.1      top-r5       top-r6
