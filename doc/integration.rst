@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Greywacke-SRT is delivered as the hard block ``srt_top``, 485.784 x 231.12 um in ASAP7 (run top-1.1),
+Greywacke-SRT is delivered as the hard block ``srt_top``, 485.784 x 231.12 um in ASAP7 (run top-1.2),
 with eight placements of the hardened tile ``srt_tile``, 108.0 x 54.0 um (run tile-r1), inside it. It
 takes the object streams of eight detector regions from the link layer on its west edge and gives the
 global top eight objects to the decision logic on its east edge. An APB3 register block on its own clock
@@ -10,11 +10,12 @@ specification (``doc/interface.rst``) defines every port and register. These not
 around the block receives and what it must provide.
 
 Every figure below names the run that made it. Run tile-r1 (commit 8702496) is the signed-off tile.
-Release 1.1 (tile-1.1 and top-1.1, ``runs/release.rst``) rebuilt both levels from a clean checkout and
+Release 1.2 (tile-1.2 and top-1.2, ``runs/release.rst``) rebuilt both levels from a clean checkout and
 signed them off with ``--release``: the tile's DEF is byte for byte that of tile-r1, and the top's that
-of run top-r4, which was built on the tile's views from sign-off's extraction. The earlier top, top-r2
-(release 1.0), has the same floorplan, pins, tile placements and scan chains. ``runs/README.rst``
-lists every run.
+of run top-r6, the top with the clock gates of its spine registers. Release 1.1 (tile-1.1 and top-1.1)
+had the same tile and the ungated top of run top-r4, and release 1.0 the top of run top-r2. All three
+tops have the same floorplan, pins, tile placements and scan chain lengths. ``runs/README.rst`` lists
+every run.
 
 
 Hand-off views
@@ -33,11 +34,11 @@ Hand-off views
    * - GDS of the top, with the tile's GDS merged into its eight instances
      - ``srt_top/srt_top.gds``
      - ``make top_final``, GDS stage (``flow/srt_top/gds.py``)
-     - sign-off's LVS and DRC of ``srt_top`` (top-1.1)
+     - sign-off's LVS and DRC of ``srt_top`` (top-1.2)
    * - GDS of the tile
      - ``srt_tile/srt_tile.gds``
      - ``make tile_final``, GDS stage (``flow/srt_tile/gds.py``)
-     - sign-off's LVS and DRC of ``srt_tile`` (tile-1.1)
+     - sign-off's LVS and DRC of ``srt_tile`` (tile-1.2)
    * - abstract LEF of the top
      - ``srt_top/srt_top.lef``
      - ``make handoff`` (``flow/srt_top/view_lef.tcl``)
@@ -45,7 +46,7 @@ Hand-off views
    * - abstract LEF of the tile
      - ``srt_tile/srt_tile.lef``
      - ``make tile_views`` (``flow/srt_tile/view_lef.tcl``)
-     - sign-off's macro check of ``srt_top``, against the LEF that the top was built with (top-1.1)
+     - sign-off's macro check of ``srt_top``, against the LEF that the top was built with (top-1.2)
    * - Liberty of the top at SS, TT and FF
      - ``srt_top/srt_top_<corner>.lib``
      - ``make handoff`` (``flow/srt_top/view_liberty.tcl``, ``constraints/srt_top_view.sdc``)
@@ -53,8 +54,8 @@ Hand-off views
    * - Liberty of the tile at SS, TT and FF
      - ``srt_tile/srt_tile_<corner>.lib``
      - ``make tile_views`` (``flow/srt_tile/view_liberty.tcl``, ``constraints/srt_tile_view.sdc``)
-     - sign-off's macro check, pins against the LEF (top-1.1); ``make view_check``, timing against
-       flat timing at every tile pin (release 1.1, see below)
+     - sign-off's macro check, pins against the LEF (top-1.2); ``make view_check``, timing against
+       flat timing at every tile pin (release 1.2, see below)
    * - final netlist of the top
      - ``srt_top/srt_top.v``
      - the top's final stage (``build/srt_top/final.v``)
@@ -93,10 +94,10 @@ layout tool's own extraction gives the tile 9.5% more wire capacitance, and view
 up to 5.7 ps optimistic against flat timing on the tile's outputs (release 1.0).
 
 ``make view_check`` times the top with the tile's views and flat with every tile's own parasitics, and
-compares the worst slack through each of the 4,520 tile pins. Every pin agrees within 0.6 ps at SS
-setup and FF hold (release 1.1). Flat timing of the routed top (``make flat_timing``) meets every path
-across the tile boundary, the nearest being +5.7 ps of hold at FF from ``scan_in[25]`` into a tile and
-+19.2 ps of hold out of the tiles (release 1.1).
+compares the worst slack through each of the 4,520 tile pins. Every pin agrees within 0.7 ps at SS
+setup and FF hold (release 1.2; 0.6 ps in release 1.1). Flat timing of the routed top (``make
+flat_timing``) meets every path across the tile boundary, the nearest being +9.7 ps of hold at FF out
+of the tiles and +12.3 ps from ``scan_in[10]`` into a tile (release 1.2).
 
 ASAP7 has no LVS deck, so sign-off's LVS traces the GDS's metal and vias to the cells' pins without
 extracting devices. At the top it traces to the tiles' pins and leaves their inside to the tile's own
@@ -109,8 +110,8 @@ clock tree with a procedure of the sign-off tool, which is not part of the hand-
 The timing model of the top leaves out every exception that ends at named pins. The 600 ps
 ``set_max_delay -ignore_clock_latency`` bounds of the configuration and STATUS crossings and their hold
 false paths are therefore not in it. These paths lie wholly inside the block and were met at sign-off
-(top-1.1), and the widest configuration register spreads its bits over 196.3 ps at SS
-(``make config_spread``, release 1.1). The chip must constrain instead:
+(top-1.2), and the widest configuration register spreads its bits over 169.9 ps at SS
+(``make config_spread``, release 1.2). The chip must constrain instead:
 
 - ``clk_core`` and ``clk_apb`` as asynchronous clock groups, so that no chip-level analysis relates them
   through the block,
@@ -185,13 +186,13 @@ Clocks
 ============  ==================  ==========  ========  ====================================
 clock         pin                 functional  shift     insertion at SS / TT / FF
 ============  ==================  ==========  ========  ====================================
-``clk_core``  south edge, M5,     740.7 ps    10 ns     403.7 / 315.8 / 266.5 ps
+``clk_core``  south edge, M5,     740.7 ps    10 ns     396.5 / 311.8 / 264.9 ps
               x = 243.036 um
-``clk_apb``   south edge, M5,     10 ns       10 ns     180.8 / 132.1 / 105.0 ps
+``clk_apb``   south edge, M5,     10 ns       10 ns     152.1 / 118.3 / 100.3 ps
               x = 242.652 um
 ============  ==================  ==========  ========  ====================================
 
-The insertion delay is sign-off's mean clock arrival at the top's registers from the pin (run top-1.1).
+The insertion delay is sign-off's mean clock arrival at the top's registers from the pin (run top-1.2).
 The tile's own insertion from its clock pin is 174.2, 128.5 and 102.5 ps (run tile-r1). The two clocks
 are asynchronous to each other in both modes. Sign-off models each clock pin as driven by a BUFx4 cell.
 
@@ -200,13 +201,30 @@ along it as a trunk, with one tap buffer per column (``clock_tap_0`` to ``clock_
 tile clock pins and the spine registers of that column. Each tap's tree is balanced to the tile's
 measured insertion delay. In run top-r1 the clock at a tile's registers and the mean clock at the spine
 registers of its region differed by at most 5.7 ps at SS (region 4), and by at most 2.6 ps at FF for
-regions 0 to 3. Later runs have no table per region. In top-1.1 the clock reaches the eight tiles'
-clock pins between 238.9 and 263.1 ps at SS, the west four within 3.2 ps and the east four within
-7.4 ps of each other (``make clock_figures_top``, release 1.1), and flat timing across the tile
-boundary leaves +19.2 ps of hold at FF out of the tiles, +56.9 ps into them from the spine, and
-+208.2 ps of setup at SS. The skew over all the top's registers is 101.4 ps at SS, which includes the
-deliberate offsets of the port registers (top-1.1). ``clk_apb`` has its
-own small tree in the register block.
+regions 0 to 3. Later runs have no table per region. In top-1.2 the clock reaches the eight tiles'
+clock pins between 240.9 and 256.1 ps at SS and between 165.4 and 173.4 ps at FF (``make
+clock_figures_top``, release 1.2), and flat timing across the tile boundary leaves +9.7 ps of hold at
+FF out of the tiles, +48.1 ps into them from the spine, and +212.1 ps of setup at SS. The skew over all
+the top's registers is 83.7 ps at SS, which includes the deliberate offsets of the port registers
+(release 1.2). ``clk_apb`` has its own small tree in the register block.
+
+Clock gates
+~~~~~~~~~~~
+
+Since release 1.2 the top gates the clock of 11,256 of its 17,544 flip-flops through 41 integrated
+clock gates (``srt_clock_gate``, the kit's ICG cell): the capture registers, the merge tree's compare
+and select stages, the level-3 spine stage, the result register and the core-side copies of the
+configuration and filter registers. Each gate is open whenever its registers could take a value other
+than the one they hold, and throughout its stage's reset; the specification (``doc/plan.rst``) lists
+the gates and their enables. ``scan_en`` is each gate's test enable, so in shift every flip-flop is
+clocked, and in functional operation with ``scan_en`` high every register is clocked in every cycle,
+which changes no result but forgoes the saving. The gates change nothing at the ports, in any cycle.
+
+Each gate stands at the centre of its registers and drives its own subtree, which was built before the
+column trees so that these balance it. Each enable is timed as an endpoint of its gate's setup and hold
+checks (``make flat_timing``, release 1.2, where the worst setup path out of the tiles ends at a capture
+gate's enable). A chip that times the block from its Liberty view sees none of this: the gates lie
+behind the block's register arcs.
 
 
 Power-up and reset
@@ -258,9 +276,9 @@ APB outputs                                               ``clk_apb``           
 
 Every object and result bit has a register at its pin. The object port registers are clocked 60 ps
 before the mean arrival and the result registers 30 ps after it, so that the ports meet hold at a
-minimum delay of 0 under the derates. Sign-off's port register skew is 25.8 ps at SS, against a limit
-of 5% of the period, 37.0 ps (top-1.1; 4.8 ps in top-r2). Outputs are characterized with a load of
-10 fF and inputs with a BUFx4 driver.
+minimum delay of 0 under the derates. Sign-off's port register skew is 13.8 ps at SS, against a limit
+of 5% of the period, 37.0 ps (top-1.2; 25.8 ps in top-1.1, 4.8 ps in top-r2). Outputs are characterized
+with a load of 10 fF and inputs with a BUFx4 driver.
 
 
 Link layer
@@ -296,15 +314,15 @@ bits              chains                       clock         flip-flops   polari
 44                register block               ``clk_apb``   382          upright
 ================  ===========================  ============  ===========  ============
 
-The lengths are those of the stitching in runs tile-r1, top-r2 and top-1.1 alike, 4,241 flip-flops
+The lengths are those of the stitching in runs tile-r1, top-r2, top-1.1 and top-1.2 alike, 4,241 flip-flops
 per tile and 17,544 in the top. ``make scan_flush_tile`` and ``make scan_flush_top`` shifted through every chain of
 those layouts with the simulator and found the polarity given, where an inverting chain returns the
 complement of the bits shifted in. Every chain stays in one clock domain, and no chain ends on the
 first stage of a synchronizer.
 
 Both clocks shift at 100 MHz. The longest chain has 1,431 flip-flops, so one load takes 14.31 us. The
-shift mode is signed off with 3 ns budgets on the scan pins and has +368.5 ps of setup at SS and
-+5.2 ps of hold at FF (top-1.1). ``scan_en`` is common to all chains and is held constant in both
+shift mode is signed off with 3 ns budgets on the scan pins and has +388.8 ps of setup at SS and
++8.0 ps of hold at FF (top-1.2). ``scan_en`` is common to all chains and is held constant in both
 sign-off modes (0 functional, 1 shift), so no path from it is timed at sign-off. The chip must hold it
 low in functional operation and change it only while both clocks are stopped, with at least one shift
 period before the next clock edge. Layout buffered its tree against a 150 ps budget on ``clk_core`` and
@@ -330,8 +348,8 @@ south  ``rst_apb_n``, ``clk_apb``, ``clk_core``, ``rst_core_n`` and ``scan_en`` 
 north  none
 =====  ===============================================================================================
 
-Signals use M1 to M7 inside the block. M8 and M9 carry power only. Positions are those of runs top-r2
-and top-1.1, which agree.
+Signals use M1 to M7 inside the block. M8 and M9 carry power only. Positions are those of runs top-r2,
+top-1.1 and top-1.2, which agree.
 
 
 Power and bumps
@@ -345,20 +363,24 @@ block's supply pins in the abstract.
 ====  ==============================  ==================  =====  ========================
 rail  columns, x = 17.92 + 50i um     rows, y um          bumps  mean current per bump
 ====  ==============================  ==================  =====  ========================
-VDD   even, i = 0, 2, 4, 6, 8         15.6 + 50j,         25     10.9 mA
+VDD   even, i = 0, 2, 4, 6, 8         15.6 + 50j,         25     9.4 mA
                                       j = 0 to 4
-VSS   odd, i = 1, 3, 5, 7, 9          15.6 + 50j,         25     10.9 mA
+VSS   odd, i = 1, 3, 5, 7, 9          15.6 + 50j,         25     9.4 mA
                                       j = 0 to 4
 ====  ==============================  ==================  =====  ========================
 
-The block draws 190.5 mW on the peak workload at the typical corner (0.7 V), 272.1 mA per rail, of which
-88.7 mW in the eight tiles at the tile bench's activity (run top-1.1). At 1.25 times that power a bump
-carries 13.6 mA on average. Simulated flat under the top bench's workload, the block draws 182.6 mW,
-10.1 mW in each tile (``make flat_power``, release 1.1). One static solve of both supply networks from
-the bump feed points down to every tile's rails, at 1.25 times that power, gives at most 1.81% of
-drop (VSS, the top's own cells at the west edge) and at most 1.30% at any tile instance
-(``runs/srt_top_flat_ir.txt``, release 1.1), against 3%. Sign-off's own runs hold the top mesh to
-1.8% (1.45% measured, top-1.1) and the tile to 0.6% (0.46%, tile-1.1). The west edge is the worst for
+The block draws 164.3 mW on the peak workload at the typical corner (0.7 V), 234.8 mA per rail, of which
+88.7 mW in the eight tiles at the tile bench's activity and 75.6 mW in the top's own cells: 10.8 mW in
+the clock tree, 21.5 mW in sequential cells, 43.3 mW in other cells (run top-1.2). Release 1.1,
+without the clock gates, drew 190.5 mW, 101.8 mW of it in the top's cells. At 1.25 times that power a
+bump carries 11.7 mA on average. Simulated flat under the top bench's workload, the block draws
+156.4 mW, 75.6 mW in the top's cells and 10.1 mW in each tile (``make flat_power``, release 1.2).
+One static solve of both supply networks from the bump feed points down to every tile's rails, at 1.25
+times that power, gives at most 1.83% of drop (VSS, the top's own cells at the west edge) and at most
+1.32% at any tile instance (``runs/srt_top_flat_ir.txt``, release 1.2), against 3%. The worst point did
+not fall with the power: release 1.1 read 1.81% there. It is a hold buffer (``hold48972``) at the west
+edge, where the object pins enter, and the drop at the top's cells on VDD fell from 1.23% to 0.86%. Sign-off's
+own runs hold the top mesh to 1.8% (1.45% measured, top-1.2) and the tile to 0.6% (0.46%, tile-1.2). The west edge is the worst for
 VSS because the last VSS bump column is 68 um from that edge, against 18 um for VDD; the east edge is
 the mirror case for VDD but draws less current.
 The chip's own drop to the bumps is not part of this budget.
@@ -373,23 +395,23 @@ Remaining weaknesses
 
    * - weakness
      - figure, run
-   * - The top's setup margin at SS is small, on an object bit's wire from its port register at the
-       west edge to the easternmost region's drive register.
-     - +11.0 ps, top-1.1 (+60.5 ps in top-r2)
-   * - The top's hold margin at FF is small, on the scan input of a filter register whose chain
-       neighbour is clocked from the other half of the spine.
-     - +5.2 ps, top-1.1
+   * - The top's hold margin at FF is small, on scan paths between drive registers of region 7.
+     - +8.0 ps, top-1.2 (+5.2 ps in top-1.1)
    * - The configuration spread is held to 1.9 core periods, the skew that the crossing's unit bench
        covers, not to a bound derived from the synchronizers' resolution window.
-     - 196.3 ps (0.26 periods) at SS, release 1.1
+     - 169.9 ps (0.23 periods) at SS, release 1.2
    * - Sign-off's DRC checks a sample of windows of 10 um.
-     - 348 of 1,176 windows over two draws, top-1.1 and top-r4; 36 of 66, tile-1.0
+     - 236 windows of the top's 1,176, top-1.2; 348 over two draws of top-1.1's layout; 36 of 66,
+       tile-1.0
+   * - One mutant of the gated top survives: the clock of one capture gate inverted, which no
+       simulation without delays can show.
+     - sign-off's mutants, top-1.2
    * - The balance of the clock at each tile against its spine registers was recorded per region
        only for an earlier layout.
      - 5.7 ps at SS, top-r1
    * - Flat power has no glitch power and averages the whole workload run; the flat drop is static
        with ideal feed points.
-     - 182.6 mW, 1.81%, release 1.1
+     - 156.4 mW, 1.83%, release 1.2
    * - No check reads the top's Liberty and LEF, the SPEF files or the written SDC as handed off.
      - ``make handoff``
 

@@ -9,72 +9,75 @@ port and register is in `doc/interface.rst`.
 
 <img src="runs/srt_top_routed.png" alt="routed top" width="600">
 
-The routed top of release 1.1 (the layout of run top-r4): eight tiles in two rows about the spine,
+The routed top of release 1.2 (the layout of run top-r6): eight tiles in two rows about the spine,
 object pins on the west edge and results on the east edge.
 
-Release 1.1 built both levels from a clean checkout and signed each off with `--release`:
-`SIGNOFF PASS srt_tile` and `SIGNOFF PASS srt_top` (runs tile-1.1 and top-1.1, `runs/release.rst`).
-Their layouts are byte for byte those of runs tile-r1 and top-r4. The top's GDS holds the tile's GDS
-for its eight instances. Every one of the project's own scripts passes, among them the check of the
-tile's timing views against flat timing. Release 1.1 is rebuilt from commit 5d5a40f with `make
-signoff`.
+Release 1.2 gates the clocks of the top's spine registers. One command on a clean checkout, `make
+signoff SIGNOFF_FLAGS=--release`, built both levels and signed each off: `SIGNOFF PASS srt_tile` and
+`SIGNOFF PASS srt_top` (runs tile-1.2 and top-1.2, `runs/release.rst`), in 4 hours 28 minutes of wall time. The
+layouts are byte for byte those of runs tile-r1 and top-r6; the tile is unchanged since release 1.0.
+The top's own cells draw 75.6 mW on the workload at TT, against 101.8 mW in release 1.1 (goal at most
+85 mW), and the top keeps more margin than release 1.1: setup +44.0 ps at SS (+11.0 ps), hold +8.0 ps
+at FF (+5.2 ps). The top's GDS holds the tile's GDS for its eight instances. Every one of the project's
+own scripts passes, among them the check of the tile's timing views against flat timing.
 
-Release 1.2, which gates the clocks of the top's spine registers, is in progress on this branch and
-has not been released. Its gated top of run top-r5 passed a whole sign-off run, `SIGNOFF PASS srt_top:
-29 passed`, with the top's own power at 71.5 mW on the workload at TT against 101.8 mW in release 1.1
-(goal at most 85 mW), but with hold at FF at +2.0 ps against release 1.1's +5.2 ps. The flow's fix of
-that, run top-r6, holds +8.0 ps and passed every sign-off check but the record. The tile is unchanged.
-What is open is listed at the end of this page.
+Release 1.1, the ungated top, is rebuilt from commit 5d5a40f with `make signoff` (its run is in
+`runs/release.rst`). What is open is listed at the end of this page.
 
 ## Targets and measured results
 
-Sign-off figures are those of the release 1.1 run, whose layouts were built at commit a992355 and
-signed off at 5d5a40f, which changes only the record. The own scripts ran on the same build at
-5d5a40f.
+Sign-off figures are those of the release 1.2 run (`runs/release.rst`): one clean checkout at commit
+c36abe0 built both levels, signed each off with `--release`, ran the own scripts and wrote the
+hand-off views. Release 1.1's figures stand beside them where the clock gates moved them.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | PASS with `--release`, 28 checks, 6 not applicable | tile-1.1 |
-| top sign-off | SIGNOFF PASS | PASS with `--release`, 30 checks, 4 not applicable | top-1.1 |
-| core clock at SS, 0.63 V, 100 C | 740.7 ps | setup slack tile +31.8 ps, top +11.0 ps | tile-1.1, top-1.1 |
-| hold at FF | 0 ps | tile +9.6 ps, top +5.2 ps | tile-1.1, top-1.1 |
-| event rate | 4 cycles per event | 4.00 at both levels | sign-off bench, tile-1.1, top-1.1 |
-| tile latency | 6 cycles | 5 | sign-off bench, tile-1.1 |
-| tile cells | estimate 38,000, corrected to about 21,000 | 19,009 synthesized, 23,287 placed | tile-1.1 |
-| top cells | estimate 30,000, corrected to about 38,000 | 46,791 synthesized, 89,351 placed | top-1.1 |
-| cells at all levels | about 335,000 at N = 32 (8 x 38,000 + 30,000), corrected to about 206,000 (8 x 21,000 + 38,000) | 275,647 placed (8 x 23,287 + 89,351); 198,863 synthesized (8 x 19,009 + 46,791); N = 32, the largest legal N | tile-1.1, top-1.1 |
-| SLVT share | 25% per level | tile 10.8%, top 10.3% (9,213 of 89,351 cells) | `make clock_figures_tile`, `_top`, release 1.1 run |
-| tile outline | 2:1, 60% at start, at most 5,832 um2 | 108.0 x 54.0 um (5,832 um2), 59.5% at start, 66.5% routed | tile-1.1 |
-| top outline, channels | at most 112,275 um2, 10 um channels | 485.784 x 231.12 um (112,274.4 um2), widest channel 9.94 um, 54.9% utilization | top-1.1, floorplan check |
-| tile IR drop | 0.6% at 1.0x power | 0.46% | tile-1.1 |
-| top IR drop | 1.8% at 1.0x power | 1.45%, fed at the bumps' M9 straps | top-1.1 |
-| flat IR, one solve over both levels | 3% per rail and instance at 1.25x power | worst 1.81% (VSS, the top's own cells at the west edge); tiles at most 1.25% on VDD (`g_region[2]`) and 1.30% on VSS (`g_region[0]`); `runs/srt_top_flat_ir.txt` | `make flat_ir`, release 1.1 run |
-| power on the workload, TT | | tile 11.09 mW, top 190.5 mW (88.7 mW in the tiles at the tile bench's activity); 182.6 mW flat on the top bench's workload, 10.09 to 10.11 mW in each tile | tile-1.1, top-1.1; `make flat_power`, release 1.1 run |
-| port register skew | 5% of the period | 25.8 ps at SS (limit 37.0 ps) | top-1.1 |
-| configuration register spread | under 1.9 core periods | 0.26 periods (196.3 ps) at SS, 104.3 ps at FF | `make config_spread`, release 1.1 run |
-| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage, tile-1.1, top-1.1 |
-| mutants | 26 of 30 and 14 of 20 | tile 30 and 20, top 29 and 19 | sign-off mutants, tile-1.1, top-1.1 |
-| DRC | no marker beyond the stock rules | 0 at both levels; the top in 348 of 1,176 windows over two draws | tile-1.1, top-1.1, `make top_drc_second_draw` on top-r4 |
-| equivalence of the final netlists | proved | both levels proved, the tile as a black box at the top | `make check` at 92b5ece |
-| flat timing across the hierarchy | no negative slack | worst setup +11.0 ps, worst hold +5.2 ps, across the tile boundary +5.7 ps (48 items) | `make flat_timing`, release 1.1 run |
-| tile views against flat timing | within 2 ps, every tile pin | every pin within 0.6 ps at SS setup and FF hold | `make view_check`, release 1.1 run |
-| scan shift through every chain | every chain | tile 4 chains, top 45 chains pass | `make scan_flush_tile`, `scan_flush_top`, release 1.1 run |
+| target | limit | measured, release 1.2 | release 1.1 | run |
+|---|---|---|---|---|
+| tile sign-off | SIGNOFF PASS | PASS with `--release`, 28 checks, 6 not applicable | the same | tile-1.2 |
+| top sign-off | SIGNOFF PASS | PASS with `--release`, 30 checks, 4 not applicable | PASS, 30 checks | top-1.2 |
+| core clock at SS, 0.63 V, 100 C | 740.7 ps | setup slack tile +31.8 ps, top +44.0 ps | tile +31.8 ps, top +11.0 ps | tile-1.2, top-1.2 |
+| hold at FF | 0 ps | tile +9.6 ps, top +8.0 ps | tile +9.6 ps, top +5.2 ps | tile-1.2, top-1.2 |
+| top's own power on the workload, TT | at most 85 mW (goal `top_own_power_mw`) | 75.6 mW: clock tree 10.8, sequential 21.5, combinational 43.3 mW | 101.8 mW: 16.2, 38.9, 46.7 mW | top-1.2, top-1.1 |
+| event rate | 4 cycles per event | 4.00 at both levels | the same | sign-off bench, tile-1.2, top-1.2 |
+| tile latency | 6 cycles | 5 | the same | sign-off bench, tile-1.2 |
+| tile cells | estimate 38,000, corrected to about 21,000 | 19,009 synthesized, 23,287 placed | the same | tile-1.2 |
+| top cells | estimate 30,000, corrected to about 38,000 | 48,478 synthesized, 91,490 placed | 46,791, 89,351 | top-1.2 |
+| cells at all levels | about 335,000 at N = 32 (8 x 38,000 + 30,000), corrected to about 206,000 (8 x 21,000 + 38,000) | 277,786 placed (8 x 23,287 + 91,490); 200,550 synthesized (8 x 19,009 + 48,478); N = 32, the largest legal N | 275,647 placed | tile-1.2, top-1.2 |
+| SLVT share | 25% per level | tile 10.8%, top 11.3% (10,359 of 91,490 cells) | top 10.3% | `make clock_figures_tile`, `_top`, release 1.2 run |
+| tile outline | 2:1, 60% at start, at most 5,832 um2 | 108.0 x 54.0 um (5,832 um2), 59.5% at start, 66.5% routed | the same | tile-1.2 |
+| top outline, channels | at most 112,275 um2, 10 um channels | 485.784 x 231.12 um (112,274.4 um2), widest channel 9.94 um, 55.4% utilization | 54.9% | top-1.2, floorplan check |
+| tile IR drop | 0.6% at 1.0x power | 0.46% | the same | tile-1.2 |
+| top IR drop | 1.8% at 1.0x power | 1.45%, fed at the bumps' M9 straps | 1.45% | top-1.2 |
+| flat IR, one solve over both levels | 3% per rail and instance at 1.25x power | worst 1.83% (VSS, the top's own cells at the west edge; 1.81% in release 1.1, so it did not fall with the power); tiles at most 1.15% on VDD (`g_region[2]`) and 1.32% on VSS (`g_region[0]`); `runs/srt_top_flat_ir.txt` | 1.81% | `make flat_ir`, release 1.2 run |
+| power on the workload, TT | | tile 11.09 mW, top 164.3 mW (88.7 mW in the tiles at the tile bench's activity); 156.4 mW flat on the top bench's workload, 75.6 mW in the top's cells, 10.09 to 10.11 mW in each tile | top 190.5 mW; flat 182.6 mW | tile-1.2, top-1.2; `make flat_power`, release 1.2 run |
+| port register skew | 5% of the period | 13.8 ps at SS (limit 37.0 ps) | 25.8 ps | top-1.2 |
+| configuration register spread | under 1.9 core periods | 0.23 periods (169.9 ps) at SS, 104.8 ps at FF | 0.26 periods (196.3 ps) | `make config_spread`, release 1.2 run |
+| coverage | 90% lines and branches | 100% and 100% at both levels | the same | sign-off coverage, tile-1.2, top-1.2 |
+| mutants | 26 of 30 and 14 of 20 | tile 30 and 20, top 28 and 20 | top 29 and 19 | sign-off mutants, tile-1.2, top-1.2 |
+| DRC | no marker beyond the stock rules | 0 at both levels; the top in 236 of 1,176 windows | 0, 348 windows over two draws | tile-1.2, top-1.2 |
+| equivalence of the final netlists | proved | each level's final netlist equal to its synthesized one (sign-off: 17,544 registers, their clocks and resets, and 2,120 tile inputs at the top) and to the RTL (the tile as a black box at the top) | proved | sign-off equiv, tile-1.2, top-1.2; `make equiv_tile`, `equiv_top` in `make check` at 0bf15fe, whose final DEFs are those of release 1.2 |
+| flat timing across the hierarchy | no negative slack | worst setup +31.8 ps (inside a tile), worst hold +8.0 ps, across the tile boundary +9.7 ps (48 items) | +11.0, +5.2, +5.7 ps | `make flat_timing`, release 1.2 run |
+| tile views against flat timing | within 2 ps, every tile pin | every pin within 0.7 ps at SS setup and FF hold | 0.6 ps | `make view_check`, release 1.2 run |
+| scan shift through every chain | every chain | tile 4 chains, top 45 chains pass; after a scan load the shortest reset clears `res_data` | chains pass | `make scan_flush_tile`, `scan_flush_top`, `scan_reset_top`, release 1.2 run |
 
 Run names refer to `runs/README.rst`. The estimates are those of the locked limits, whose cell ceilings
 are twice them. The corrected sizes are those of the specification's budget table (`doc/plan.rst`). The
 first synthesis put the tile at half its estimate with N already at its largest legal value, and the
 design review raised the top to about 38,000 cells for its flip-flops.
 
-## Release 1.1
+## Release 1.2
 
-The release's figures come from one clean checkout that ran the parts of `make signoff` in order,
-with both whole sign-off runs given `--release` (`runs/release.rst`): the layouts at commit a992355,
-the top's sign-off, the own scripts and the hand-off views at 5d5a40f, which adds only the top's
-record. Both levels and all eight tile placements are signed off by the `signoff` command, every own
-script passes, and `make handoff` wrote every view. The release differs from release 1.0 in its tile
-views, now written from sign-off's extraction, and in the top's layout, rebuilt on them: the top's
-setup margin at SS fell from +60.5 to +11.0 ps, and its hold at FF from +5.268 to +5.247 ps. The open
-items are listed at the end of this page.
+The release's figures come from one command, `make signoff SIGNOFF_FLAGS=--release`, on a clean
+checkout at commit c36abe0 with an empty `build/` and an empty `HOME`, which ended with exit status 0
+after 4 hours 28 minutes (`runs/release.rst`). It differs from release 1.1 in the top alone: 41 clock gates on the
+spine registers (RTL freeze 1361bae), masking of absent lists at the merge inputs, and a flow that
+places each gate at the centre of its registers, balances the gated trees against the tiles and aims
+the ECO's hold at sign-off's extraction. The top's own power fell from 101.8 to 75.6 mW on the
+workload at TT (the clock tree from 16.2 to 10.8 mW, flip-flops from 38.9 to 21.5 mW), the whole block's
+from 190.5 to 164.3 mW. The record that `--release` compares with is top-r6's, from its whole sign-off
+run with `--record` (c36abe0), the same layout.
+
+Release 1.1 had the same tile and floorplan and an ungated top; its figures are in the table above and
+in `runs/release.rst`. To rebuild it, check out commit 5d5a40f and run `make signoff`.
 
 ## Building
 
@@ -91,10 +94,9 @@ the DEFs of the release 1.1 run.
 scripts (`make own_signoff`) and the hand-off views (`make handoff`). It resumes from saved results:
 `make signoff_tile` and `make signoff_top` redo a whole sign-off run only when the content of what it
 reads has changed, and `SIGNOFF_FLAGS=--release` applies the release bars. From an empty `build/` it
-takes about 3 hours 48 minutes on 15 cores by the sum of release 1.1's parts (`runs/release.rst`):
-the tile to GDS and views 3 minutes, its sign-off 17, the top to GDS 31, its sign-off 98, the own
-scripts 75 and the hand-off views 4. That release ran the parts in order in one checkout, not as one
-command. The own scripts and the damaged inputs that each must fail are in `checks/`; the flat drop
+took 4 hours 28 minutes on 15 cores that no other run used, in the release 1.2 run
+(`runs/release.rst`): the tile to GDS and views 3 minutes, its sign-off 15, the top to GDS 26, its
+sign-off 104, the own scripts 117 (flat timing 58 and flat power 27 of them) and the hand-off views 4. The own scripts and the damaged inputs that each must fail are in `checks/`; the flat drop
 solve needs Debian's `python3-scipy`.
 
 | target | result |
@@ -149,24 +151,15 @@ RTL change needs a reason from a report, a review or a failing test, named in it
 
 ## Open items
 
-- Release 1.2 has not been released: no clean-checkout `make signoff` with `--release` has run on the
-  gated RTL. The targets table above holds release 1.1's figures; the gated top's are in
-  `runs/top_gated.rst` and `runs/power.rst` (run top-r5).
-- Top-r5's hold at FF is +2.0 ps, under release 1.1's +5.2 ps, on the object input ports: the first
-  clock tree call took the port registers' early clock away, and the own flat timing check fails on
-  it (-4.1 ps). Commit 0bf15fe gives each tree call only its own registers' latencies. Its layout,
-  top-r6, has setup +44.0 ps at SS and hold +8.0 ps at FF, the top's own power 75.6 mW, flat timing
-  passes, but its whole sign-off run failed the record check alone (wire length 2.6% over top-r5's
-  record), so the record must be renewed before top-r6 counts as signed off
-  (`runs/top_gated.rst`).
 - One mutant of the gated top survives that no simulation without delays can kill: the clock of
-  region 1's capture gate inverted (`doc/verification.rst`).
-- Sign-off's port register skew at SS is 23.3 ps (top-r5, limit 37.0 ps), on a chain-tail register of
-  a level-1 merge unit behind its compare gate; the east trunk's detour of top-r4 is gone.
+  region 1's capture gate inverted (`doc/verification.rst`). The other survivor at the top is the
+  tile's framing reset, which the tile's own bench kills.
 - The configuration spread is held to 1.9 core periods, the skew that the crossing's unit bench
   covers, rather than to a bound derived from the synchronizers' resolution window.
-- Sign-off's DRC reads a sample of windows: 348 of the top's 1,176 over two draws (top-1.1 and
-  top-r4, the same layout), and 236 in top-r5.
+- Sign-off's DRC reads a sample of windows: 236 of the top's 1,176 in top-1.2; the second draw of
+  release 1.1 ran on the ungated layout only.
 - Flat power leaves out glitch power (no delays in the simulation) and averages the whole workload
   run, reset and drain included. The flat drop is static, with ideal feed points.
 - The hand-off has one SPEF per level, since one set of extraction rules serves every corner.
+- The flat drop did not fall with the power: 1.83% at its worst point (VSS under a hold buffer at the
+  west edge), against 1.81% in release 1.1, within the 3% limit.
