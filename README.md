@@ -85,9 +85,9 @@ The test command is `make check`. It runs sign-off's source checks, coverage and
 the project's own simulations, both layouts through detailed routing with sign-off's early checks on the
 placed databases, the floorplan and scan check, the equivalence proof of each final netlist against the
 RTL, and a check of each routed level for router markers, negative slack, unrouted nets and loose
-supply pins. It ends with a count of passed and failed steps. On a clean checkout at commit 0bf15fe,
-with an empty HOME, it passed 12 of 12 steps in 47 minutes on 15 cores that other runs shared, and its
-final DEFs were byte for byte those of runs top-r6 and tile-r1. At 92b5ece it passed 12 of 12 with
+supply pins. It ends with a count of passed and failed steps. On a clean checkout at commit 930fd1c,
+with an empty HOME, it passed 12 of 12 steps in 40 minutes on 15 cores, and its final DEFs were byte for
+byte those of release 1.2 (runs top-1.2 and tile-1.2); at 0bf15fe it passed 12 of 12 in 47 minutes. At 92b5ece it passed 12 of 12 with
 the DEFs of the release 1.1 run.
 
 `make signoff` builds both levels to GDS, runs both whole sign-off runs, then the project's own
