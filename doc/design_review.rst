@@ -69,9 +69,9 @@ does not exist yet.
        0x0FF to 0x100 and bits 7:0 arriving 800 ps before bit 8, the synchronized value read 0x000 for
        two samples and was taken.
      - serious
-     - The crossing paths are bounded by ``set_max_delay -ignore_clock_latency`` under one core period,
-       the synchronizers are placed together, and whole registers are compared (three samples since
-       C1).
+     - The crossing paths are bounded by ``set_max_delay -ignore_clock_latency`` at 600 ps, under one
+       core period, each release measures the spread of every register's bits against 1.9 core periods
+       (``make config_spread``), and whole registers are compared (three samples since C1).
      - top run config, sign-off's crossing check (passes on the routed top)
    * - D8
      - The port stages entered reset last. With one reset chain, the west-edge registers accepted beats

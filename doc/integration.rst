@@ -194,7 +194,9 @@ clock         pin                 functional  shift     insertion at SS / TT / F
 
 The insertion delay is sign-off's mean clock arrival at the top's registers from the pin (run top-1.2).
 The tile's own insertion from its clock pin is 174.2, 128.5 and 102.5 ps (run tile-r1). The two clocks
-are asynchronous to each other in both modes. Sign-off models each clock pin as driven by a BUFx4 cell.
+are asynchronous to each other in both modes. ``clk_apb`` may stop while ``clk_core`` runs, and the
+block keeps its state. ``clk_core`` stops only together with ``clk_apb``. Sign-off models each clock pin
+as driven by a BUFx4 cell.
 
 ``clk_core`` rises through the channel between the second and third tile columns to the spine and runs
 along it as a trunk, with one tap buffer per column (``clock_tap_0`` to ``clock_tap_3``) for the two
@@ -217,8 +219,8 @@ and select stages, the level-3 spine stage, the result register and the core-sid
 configuration and filter registers. Each gate is open whenever its registers could take a value other
 than the one they hold, and throughout its stage's reset; the specification (``doc/plan.rst``) lists
 the gates and their enables. ``scan_en`` is each gate's test enable, so in shift every flip-flop is
-clocked, and in functional operation with ``scan_en`` high every register is clocked in every cycle,
-which changes no result but forgoes the saving. The gates change nothing at the ports, in any cycle.
+clocked. With ``scan_en`` low the gates change nothing at the ports. With ``scan_en`` high in functional
+operation the tiles' event buffers reload at every edge and their lists are wrong.
 
 Each gate stands at the centre of its registers and drives its own subtree, which was built before the
 column trees so that these balance it. Each enable is timed as an endpoint of its gate's setup and hold

@@ -5,7 +5,7 @@ Greywacke-SRT has two levels with ports of their own. The sorter tile ``srt_tile
 placed eight times, and the top level ``srt_top`` is the block's boundary to the chip. This document
 specifies everything that is seen at the ports and registers of both levels, including the outcome
 wherever two requests can meet on one address or resource. Every port is synchronous to the clock given
-in its table, except the two reset inputs of the top. A rising edge is named by the cycle that it ends.
+in its table, except the two reset inputs of the top.
 
 
 Objects and order
@@ -195,8 +195,9 @@ tree in the same cycle, and each event gives one result.
 When the streams are not aligned, or when a framing error drops an event in some regions only, the lists
 of one event reach the merge tree in different cycles. The tree forms a result in every cycle in which
 at least one region's list arrives. A region whose list is absent in that cycle contributes eight
-all-zero entries, which stay all zero (region, index and object) in the result. The result is then the
-merge of the lists present, and ``ALIGN_ERR`` is set.
+all-zero entries, which stay all zero (region, index and object) in the result. Among entries of equal
+momentum, an absent region's all-zero entries take that region's place in the order. The result is then
+the merge of the lists present, and ``ALIGN_ERR`` is set.
 
 Results
 ~~~~~~~
@@ -225,6 +226,7 @@ high and every access phase lasts one cycle. A write takes effect at the edge at
   and low in every other cycle. Such a read returns zero and such a write is ignored.
 - ``apb_prdata`` holds the register's value in the access phase of a read and is zero in every other
   cycle.
+- While ``apb_pready`` is low, ``apb_pslverr`` and ``apb_prdata`` are zero.
 
 The address decode is exact on all eight bits. Registers are words, so an address that is not a multiple
 of 4 is not in the map.
@@ -257,7 +259,8 @@ Timing across the clocks
 
 The configuration and STATUS cross between ``clk_apb`` and ``clk_core``. Below, W is the ``clk_apb``
 edge at which a write completes, and the ``clk_core`` edges that follow W are counted 1, 2, 3 and so on.
-Every figure holds with ``SPINE_INPUT_DEPTH`` at 0, as built.
+Every figure holds with ``SPINE_INPUT_DEPTH`` at 0, as built. The figures in edges hold at any periods
+at which one ``clk_apb`` cycle is longer than 5 ``clk_core`` cycles.
 
 An event whose start-of-event beats are taken by the object ports at core edge k is filtered with the
 old value of a register written at W when k <= 5, and with the new value when

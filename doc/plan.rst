@@ -185,8 +185,10 @@ agree. The copy is therefore never a mix of an old and a new value. Launch and c
 bounded by any constraint, so the arrival of one register's bits can spread over more than one core
 period. A mixed value can then persist for two samples but not for three, as long as the spread stays
 under two periods. The paths are bounded by ``set_max_delay -ignore_clock_latency`` at 600 ps, under one
-core period, and the synchronizers are placed together beside the register block. Nothing on this path
-is reset by ``rst_core_n``, so a core reset alone keeps the configuration.
+core period. No layout stage places the synchronizers, so the placer decides where they go. The spread
+of one register's bits is bounded by the 600 ps path bound together with the skew of the two clock trees
+at the registers, and each release measures it against 1.9 core periods (``make config_spread``).
+Nothing on this path is reset by ``rst_core_n``, so a core reset alone keeps the configuration.
 
 ``ALIGN_ERR`` and ``FRAME_ERR[7:0]`` are sticky bits in ``clk_core``, cleared by ``rst_core_n``. A set
 and a clear of one bit in the same cycle leave it set. The register block reads them through one
@@ -245,7 +247,7 @@ logic                                                          reset from
 =============================================================  =====================================
 spine registers, filters, capture registers, merge tree,       tap1
 STATUS sticky bits
-tile ``rst_n`` (one register per tile, placed beside its pin)  tap1, one register later
+tile ``rst_n`` (one register per tile, placed by the placer)  tap1, one register later
 object port registers and ``res_valid``                        tap0 or tap2 asserted
 register block (THRESH, MASK, clear mask and toggle)           synchronized ``rst_apb_n``
 configuration crossing, clear toggle synchronizer and          none
@@ -491,8 +493,9 @@ rows at x = 17.92 + 50i and y = 15.6 + 50j um (i = 0 to 9, j = 0 to 4). VDD is o
 Each bump feeds the M9 straps of its net under its 16 um pad. M9 may be at most 2 um wide, so the top
 mesh has three M9 straps of 1.8 um at 5.6 um pitch under each bump column (at the bump's x - 7.0,
 x - 1.4 and x + 4.2 um), M8 straps of 0.48 um across at a pitch of 0.54 um with two in three on VSS,
-and M7 straps of 0.544 um over spine and tiles with a pair every 10.8 um. M7 lands on the tiles' M6 supply pins and, in the spine, stacks down to
-the M2 rails. No M4 or M6 strap runs along the spine, so its horizontal tracks are left to the buses.
+and M7 straps of 0.544 um over spine and tiles with a VDD and VSS pair every 2.7 um, one strap every
+1.35 um. M7 lands on the tiles' M6 supply pins and, in the spine, stacks down to the M2 rails. No M4
+or M6 strap runs along the spine, so its horizontal tracks are left to the buses.
 
 The requirement is a static drop of at most 3% of the supply per rail at 1.25 times the peak workload's
 power, with the drops of the two levels adding. Sign-off measures drop at the workload's own power, so

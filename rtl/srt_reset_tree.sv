@@ -26,7 +26,7 @@ module srt_reset_tree #(
     tap2_n <= tap1_n;
   end
 
-  // one register per tile, placed beside its rst_n pin
+  // one register per tile, driving its rst_n pin; no layout stage anchors it
   always_ff @(posedge clock) begin
     tile_reset_n <= {REGIONS{tap1_n}};
   end
