@@ -247,7 +247,7 @@ logic                                                          reset from
 =============================================================  =====================================
 spine registers, filters, capture registers, merge tree,       tap1
 STATUS sticky bits
-tile ``rst_n`` (one register per tile, placed by the placer)  tap1, one register later
+tile ``rst_n`` (one register per tile, placed by the placer)   tap1, one register later
 object port registers and ``res_valid``                        tap0 or tap2 asserted
 register block (THRESH, MASK, clear mask and toggle)           synchronized ``rst_apb_n``
 configuration crossing, clear toggle synchronizer and          none
