@@ -97,7 +97,9 @@ reads has changed, and `SIGNOFF_FLAGS=--release` applies the release bars. From 
 took 4 hours 28 minutes on 15 cores that no other run used, in the release 1.2 run
 (`runs/release.rst`): the tile to GDS and views 3 minutes, its sign-off 15, the top to GDS 26, its
 sign-off 104, the own scripts 117 (flat timing 58 and flat power 27 of them) and the hand-off views 4. The own scripts and the damaged inputs that each must fail are in `checks/`; the flat drop
-solve needs Debian's `python3-scipy`.
+solve needs SciPy, and `make flat_ir` installs Debian's `python3-scipy` for the system's Python (as root,
+or through `sudo`) when neither the `python3` on PATH nor `/usr/bin/python3` imports it. Where that
+install fails, `make flat_ir` fails.
 
 | target | result |
 |---|---|
