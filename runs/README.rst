@@ -68,7 +68,8 @@ tile-r1 and top-r6. Records:
   sign-off runs given ``--release``, the own scripts and the hand-off views: 1.2 (runs tile-1.2 and
   top-1.2, the layouts of tile-r1 and top-r6 rebuilt byte for byte, as one command), 1.1 (tile-1.1 and
   top-1.1, those of tile-r1 and top-r4) and 1.0 (tile-1.0 and top-1.0, those of tile-r1 and top-r2),
-  with the damaged inputs.
+  with the damaged inputs; and release 1.2 rebuilt by ``make signoff`` without flags at commit 32e9b40
+  on a machine without SciPy, the same DEFs and figures.
 - ``srt_top_drc_windows.txt``: the top's rule-check windows of release 1.1's whole sign-off and of a
   second draw on the same layout (top-r4), with their union, written by ``make
   runs/srt_top_drc_windows.txt``.

@@ -84,6 +84,38 @@ The flat drop did not fall with the power: its worst point, VSS under a hold buf
 where the object pins enter, reads 1.83% against 1.81%, while the top's VDD fell from 1.23% to 0.86%.
 Top-r5 read 1.62% at the same edge.
 
+Rebuild on a machine without SciPy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean checkout of commit 32e9b40, on a machine that had no ``python3-scipy``, with ``build/`` a
+link to a new, empty folder and an empty ``HOME``, ran ``make signoff`` without flags as one command
+from 21:16 to 00:47 UTC: 3 hours 31 minutes of wall time, exit status 0. A clean-checkout ``make
+check`` of the same commit shared the cores from 21:17 to 22:00. Step times are read from the time
+stamps of each step's files.
+
+=========================================  =========  ==========================================
+step                                       wall time  result
+=========================================  =========  ==========================================
+tile, synthesis to GDS and views           4 min      final DEF sha256 aacb9549e8bb
+tile whole sign-off, ``-j 11``             18 min     SIGNOFF PASS srt_tile: 28 passed
+top, synthesis to GDS                      24 min     final DEF sha256 bb7f259238da
+top whole sign-off, ``-j 11``              81 min     SIGNOFF PASS srt_top: 30 passed
+``make own_signoff``                       80 min     12 of 12 pass
+``make handoff``                           3 min      every view written
+=========================================  =========  ==========================================
+
+::
+
+    SIGNOFF PASS srt_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    installing Debian's python3-scipy, log build/logs/scipy.log
+    own_signoff: 12 passed, 0 failed
+
+Both final DEFs are byte for byte those of the release run, and sign-off's figures equal it: tile
+setup +31.8 ps and hold +9.6 ps, top setup +44.0 ps and hold +8.0 ps, 164.33 mW, the top's own
+75.602 mW. ``make flat_ir`` installed SciPy in 14 seconds and its 25 items are those of
+``runs/srt_top_flat_ir.txt``, from the same power table (sha256 0b0e350c6777).
+
 What went unchecked
 ~~~~~~~~~~~~~~~~~~~
 

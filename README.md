@@ -99,7 +99,9 @@ took 4 hours 28 minutes on 15 cores that no other run used, in the release 1.2 r
 sign-off 104, the own scripts 117 (flat timing 58 and flat power 27 of them) and the hand-off views 4. The own scripts and the damaged inputs that each must fail are in `checks/`; the flat drop
 solve needs SciPy, and `make flat_ir` installs Debian's `python3-scipy` for the system's Python (as root,
 or through `sudo`) when neither the `python3` on PATH nor `/usr/bin/python3` imports it. Where that
-install fails, `make flat_ir` fails.
+install fails, `make flat_ir` fails. On a clean checkout at commit 32e9b40, on a machine without
+SciPy, `make signoff` installed it, signed off both levels, passed 12 of 12 own scripts and exited 0
+after 3 hours 31 minutes (`runs/release.rst`, rebuild on a machine without SciPy).
 
 | target | result |
 |---|---|
